@@ -346,7 +346,10 @@ macro's read-data register is loaded only in the cycle after that macro's own
 read, a pixel read when it is live and a table-port read when it is shadow, so
 read-back works with video stopped. A swap flips the live-bank select when the
 start-of-frame pixel reaches the table address stage, so every pixel of a
-frame reads one set of tables.
+frame reads one set of tables. Each curve tile holds its own copy of the
+live-bank select and toggles it on the table port's swap pulse, at the same
+edge as the table port's own register. One select register for all twelve
+macros missed setup by 1.05 ns after extraction in run 3.
 
 5. Test
 =======

@@ -10,7 +10,7 @@ module curve_tile #(
   input  logic        scan_en,
   input  logic        pixel_valid,
   input  logic [15:0] position,
-  input  logic        live_bank,
+  input  logic        bank_swap,
   input  logic [7:0]  port_address,
   input  logic [31:0] port_write_data,
   input  logic        port_write,
@@ -56,6 +56,17 @@ module curve_tile #(
   logic [7:0]  address_1;
   logic [31:0] read_data_0;
   logic [31:0] read_data_1;
+
+  // Local copy of the table port's live bank
+  logic live_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_bank <= 1'b0;
+    end else if (bank_swap) begin
+      live_bank <= ~live_bank;
+    end
+  end
 
   // Live and shadow bank
   assign live_0    = ~live_bank;
@@ -133,8 +144,8 @@ module curve_tile #(
     word_1 <= read_data_1;
   end
 
-  // The table port holds the live bank from its read request until it has
-  // captured this word.
+  // No commit is applied from a read request until the table port has
+  // captured this word, so the live bank holds meanwhile.
   assign port_read_data = live_bank ? word_0 : word_1;
 
   // --------------------------------------------------------------------------

@@ -175,6 +175,7 @@ module sarez_scc #(
   logic [5:0]       port_read;
   logic [5:0][31:0] port_read_data;
   logic             live_bank;
+  logic             bank_swap;
   logic             bypass;
   logic             key_display;
   logic             key_invert;
@@ -234,6 +235,7 @@ module sarez_scc #(
     .port_read            (port_read),
     .port_read_data       (port_read_data),
     .live_bank            (live_bank),
+    .bank_swap            (bank_swap),
     .bypass               (bypass),
     .key_display          (key_display),
     .key_invert           (key_invert),
@@ -262,7 +264,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[0]),
@@ -279,7 +281,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (saturation_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[1]),
@@ -296,7 +298,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (luma_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[2]),
@@ -313,7 +315,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[3]),
@@ -330,7 +332,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[4]),
@@ -347,7 +349,7 @@ module sarez_scc #(
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (luma_position),
-    .live_bank       (live_bank),
+    .bank_swap       (bank_swap),
     .port_address    (port_address),
     .port_write_data (port_write_data),
     .port_write      (port_write[5]),

@@ -23,6 +23,7 @@ module table_port (
 
   // Controls for the pixel path
   output logic             live_bank,
+  output logic             bank_swap,
   output logic             bypass,
   output logic             key_display,
   output logic             key_invert,
@@ -92,6 +93,10 @@ module table_port (
   assign apply_commit     = head_ready & (entry_type == ENTRY_COMMIT) & ~reset_flag & sof_to_address_stage;
   assign drop_commit      = head_ready & (entry_type == ENTRY_COMMIT) & reset_flag;
   assign take_acknowledge = head_ready & (entry_type == ENTRY_ACKNOWLEDGE);
+
+  // Each curve tile keeps its own copy of the live bank and toggles it on
+  // this pulse, so that no bank select has to cross the die.
+  assign bank_swap = apply_commit & entry_word[3];
 
   // The read entry stays at the head until its word is captured, which keeps
   // its tag without a copy.
