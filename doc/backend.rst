@@ -20,10 +20,11 @@ cts           flow/cts.tcl            trunk, tree, ring domain balanced for shif
 cts_repair    flow/cts_repair.tcl     budgets from the mean arrival, setup and hold
                                       repair at both corners
 grt           flow/grt.tcl            SRAM antenna diodes, global route, clock balance
-                                      on routed wires, repair, antenna repair
+              flow/grt_shift.tcl      on routed wires, repair, antenna repair, then hold
+                                      repair in scan shift
 route         flow/route.tcl          detailed route, antenna repair
-route_repair  flow/route_repair.tcl   repair on extracted wires, touched nets routed
-                                      again
+route_repair  flow/route_repair.tcl   repair on wires extracted by flow/extract.tcl,
+                                      touched nets routed again
 final         flow/final.tcl          fill cells, database, DEF, netlist, SDF, GDS
 ============  ======================  ===================================================
 
@@ -48,25 +49,36 @@ latches, and sign-off lists them under ``[[allow]]``.
 A trunk of ``sg13g2_buf_16`` cells runs from the ``pix_clk`` pin north along
 the east region and west along the middle band to the centre of the core.
 The tree builder follows the trunk to its last buffer and builds a balanced
-tree from there, with six sinks a leaf buffer everywhere. Every clock net
-that drives clock buffers routes on Metal4 and Metal5.
+tree from there, with six sinks a leaf buffer everywhere. The builder once
+passed over one clock gate's net, which then drove 46 sinks at 1 ns of slew,
+so a second call, in a session of its own, builds a tree under any gate that
+still drives more sinks than a leaf may. Every clock net that drives clock
+buffers routes on Metal4 and Metal5.
 
 The ring clock mux is kept off the tree builder. It joins the trunk after the
 tree is built, behind buffers, until the ring domain's mean arrival in shift
 is within 0.1 ns of the pixel domain's.
 
-After global routing, each SRAM clock pin that is not 0.05 ns ahead of its
-earliest read-data register moves up the tree, and each leaf whose sinks are
-all more than 0.35 ns earlier than the latest sink gets buffers in front of
-its driver.
+After global routing, each SRAM clock pin that is not 0.12 ns ahead of its
+earliest read-data register moves up the tree. Sinks of one net that all
+arrive more than 0.3 ns before the latest sink move behind a buffer fed from
+that net, in up to two rounds.
 
-4. Power grid
-=============
+4. Power grid and routing
+=========================
 
 The Metal1 rails meet the Metal5 straps through single-cut stacks 4.8 um
 apart. The grid's default full-length via array along each strap closed
 Metal2 and Metal4 to vertical routing across it, which gave 27,674 gcells of
-vertical overflow.
+vertical overflow. With the single cuts global routing has no overflow at the
+stock layer adjustment of 0.3, and the static drop estimated at placement is
+2.4% on VDD and 1.6% on VSS.
+
+Repair runs with a slew limit of 0.9 ns from the scan stage on. With the
+kit's 2.5 ns, long nets behind small drivers passed repair at global route
+and then missed timing by 1.6 ns once extracted. The timing repair after
+detailed routing reads parasitics extracted in a session of its own, since
+extraction drops the router's patches and the routes read back then fail.
 
 5. Checks
 =========
@@ -79,5 +91,18 @@ one SRAM clocked through four delay cells.
 
 ``make scan-sim`` shifts a random pattern through every chain of the final
 netlist in Icarus, with the kit's cell models and the final SDF, at the
-40 ns scan clock. ``make scan-sim-selftest`` passes only when the same
+40 ns scan clock, and compares each chain's output with its input delayed by
+the chain's length. Icarus reads neither escaped names, interconnect delays,
+path conditions nor bus pins in an SDF, so the script gives the netlist and
+the SDF the same plain names and keeps the unconditional delays of the
+standard cells. Without cell delays the simulator races along the clock tree
+and loses bits. ``make scan-sim-selftest`` passes only when the same
 simulation fails on a netlist with chain 2 cut, and on that chain alone.
+
+6. Hand-off views
+=================
+
+``make views`` writes the abstract LEF, a Liberty timing model and a SPEF
+for each of the slow, typical and fast corners, each corner in a session of
+its own, and the netlist and SDC. The models are written from the
+functional SDC, so each input arc includes the SDC's driving cell.

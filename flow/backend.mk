@@ -32,24 +32,29 @@ scan: place
 	  $(OR) flow/scan.tcl
 
 cts: scan
-	@$(STAGE) $(BUILD)/cts "$(SCAN_DB) flow/cts.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
-	  $(OR) flow/cts.tcl
+	@$(STAGE) $(BUILD)/cts "$(SCAN_DB) flow/cts.tcl flow/cts_gates.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
+	  sh -c '$(OR) flow/cts.tcl && $(OR) flow/cts_gates.tcl'
 
 cts-repair: cts
 	@$(STAGE) $(BUILD)/cts_repair "$(CTS_DB) flow/cts_repair.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
 	  $(OR) flow/cts_repair.tcl
 
 grt: cts-repair
-	@$(STAGE) $(BUILD)/grt "$(CTS_REPAIR_DB) flow/grt.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
-	  $(OR) flow/grt.tcl
+	@$(STAGE) $(BUILD)/grt "$(CTS_REPAIR_DB) flow/grt.tcl flow/grt_shift.tcl $(STAGE_LIBS) $(SDC_SHIFT)" "threads=$(THREADS)" -- \
+	  sh -c '$(OR) flow/grt.tcl && $(OR) flow/grt_shift.tcl'
 
 route: grt
 	@$(STAGE) $(BUILD)/route "$(GRT_DB) flow/route.tcl $(STAGE_LIBS) $(RCX_RULES)" "threads=$(THREADS)" -- \
 	  $(OR) flow/route.tcl
 
+# Two rounds of repair on extracted wires; the second starts from the first's database.
+REPAIR_ROUNDS ?= 2
 route-repair: route
-	@$(STAGE) $(BUILD)/route_repair "$(ROUTE_DB) flow/route_repair.tcl flow/extract.tcl $(STAGE_LIBS) $(RCX_RULES)" "threads=$(THREADS)" -- \
-	  sh -c 'EXTRACT_STAGE=route EXTRACT_DIR=$(BUILD)/route_repair $(OR) flow/extract.tcl && $(OR) flow/route_repair.tcl'
+	@$(STAGE) $(BUILD)/route_repair "$(ROUTE_DB) flow/route_repair.tcl flow/extract.tcl $(STAGE_LIBS) $(RCX_RULES)" \
+	  "threads=$(THREADS) rounds=$(REPAIR_ROUNDS)" -- \
+	  sh -c 'input=route; for round in $$(seq $(REPAIR_ROUNDS)); do \
+	    EXTRACT_STAGE=$$input EXTRACT_DIR=$(BUILD)/route_repair $(OR) flow/extract.tcl && \
+	    REPAIR_INPUT=$$input $(OR) flow/route_repair.tcl || exit 1; input=route_repair; done'
 
 # The final database, netlist and DEF, then the GDS streamed from the DEF by KLayout.
 final: route-repair
@@ -72,7 +77,7 @@ backend-summary:
 # Insertion delay, skew and the macro-before-register rule on the routed layout, each corner alone.
 clock-check: final
 	@$(STAGE) $(BUILD)/clock_check "$(FINAL_DB) scripts/check_clock_tree.tcl $(STAGE_LIBS) $(RCX_RULES)" "" -- \
-	  sh -c 'for corner in slow typ fast; do CHECK_CORNER=$$corner $(OR) scripts/check_clock_tree.tcl || exit 1; done'
+	  sh -c 'failed=0; for corner in slow typ fast; do CHECK_CORNER=$$corner $(OR) scripts/check_clock_tree.tcl || failed=1; done; exit $$failed'
 
 # The same check with one SRAM clocked through four delay cells must fail.
 clock-check-selftest: final

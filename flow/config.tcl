@@ -92,7 +92,7 @@ set SCAN_LOCKUP_TIE     sg13g2_tiehi
 # ---- clock tree ---------------------------------------------------------------------------------
 set CTS_CLOCK_PORT      pix_clk
 set CTS_TRUNK_CELL      sg13g2_buf_16
-set CTS_TRUNK_SPACING   400.0     ;# um at most between trunk buffers, from the pin to the core centre
+set CTS_TRUNK_SPACING   800.0     ;# um at most between trunk buffers, from the pin to the core centre
 set CTS_TRUNK_LAYERS    Metal4-Metal5   ;# the trunk and every clock net that drives clock buffers
 set CTS_BUFFERS         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set CTS_ROOT_BUFFER     sg13g2_buf_16
@@ -101,7 +101,7 @@ set CTS_LEAF_SINKS      6
 set CTS_LEAF_LIMIT      8
 set CTS_TIGHT_TILES     {grade_rotation grade_hue_gain grade_luma_gain}
 set CTS_CLUSTER_DIAMETER 60.0     ;# um
-set CTS_BUFFER_DISTANCE 300.0     ;# um between buffers along the tree's branches
+set CTS_BUFFER_DISTANCE 500.0     ;# um between buffers along the tree's branches
 set CTS_MAX_INSERTION   3.0       ;# ns, every pix_clk sink at every corner
 set CTS_MAX_SKEW        0.6       ;# ns
 # Shift mode: buffers in front of the ring clock mux until the ring domain meets the pixel domain.
@@ -111,8 +111,8 @@ set CTS_SHIFT_DELAY_MAX 40
 set CTS_SHIFT_BALANCE   0.1       ;# ns, mean latency of the pixel domain less that of the ring domain
 
 # Balance on global-route wires: SRAMs lead their read-data registers, early leaves get buffers.
-set CTS_MACRO_LEAD      0.05      ;# ns an SRAM clock pin is kept ahead of its earliest read-data register
-set CTS_TRIM_WINDOW     0.35      ;# ns below the latest sink that every leaf is brought within
+set CTS_MACRO_LEAD      0.12      ;# ns an SRAM clock pin is kept ahead of its earliest read-data register
+set CTS_TRIM_WINDOW     0.3       ;# ns below the latest sink that every leaf is brought within
 set CTS_TRIM_ROUNDS     2
 set CTS_STEP_CELL       sg13g2_buf_4
 set CTS_STEP_DELAY      0.1       ;# ns, about one clock buffer stage at the slow corner

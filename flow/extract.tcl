@@ -1,8 +1,6 @@
 # ============================================================================
 # extract.tcl : extracted parasitics of a stage, one SPEF a corner
 # ============================================================================
-#
-#   EXTRACT_STAGE=route EXTRACT_DIR=dir openroad -no_init -exit flow/extract.tcl
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $::env(EXTRACT_DIR)
 set_thread_count $THREADS

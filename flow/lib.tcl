@@ -281,7 +281,7 @@ proc block_upstream {net} {
   return ""
 }
 
-# Each block's clock pins and the register clock pins that take its outputs on D: {block {clock readers}}.
+# Each block's clock pin and the register clock pins that take its outputs on D: {block {clock readers}}.
 proc block_readers {sinks} {
   set found [dict create]
   foreach pin $sinks {
@@ -293,7 +293,9 @@ proc block_readers {sinks} {
     set d [$inst findITerm D]
     if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
     set block [block_upstream [$d getNet]]
-    if {$block ne ""} { dict lappend found $block readers $pin }
+    if {$block eq ""} continue
+    set readers [expr {[dict exists $found $block readers] ? [dict get $found $block readers] : {}}]
+    dict set found $block readers [lappend readers $pin]
   }
   return $found
 }

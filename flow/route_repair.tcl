@@ -6,7 +6,9 @@ set out $BUILD/route_repair
 file mkdir $out
 set_thread_count $THREADS
 
-load_db route {slow fast}
+# The routed database, or this stage's own from the round before (REPAIR_INPUT=route_repair).
+set input [expr {[info exists ::env(REPAIR_INPUT)] ? $::env(REPAIR_INPUT) : "route"}]
+load_db $input {slow fast}
 apply_rc
 apply_dont_use
 read_flow_sdc {clock_tree_built 1}

@@ -1,9 +1,6 @@
 # ============================================================================
 # stream.py : GDS from the final DEF and the kit's cell layouts
 # ============================================================================
-#
-# klayout -zz -r flow/stream.py -rd def_file=F.def -rd top_cell=NAME -rd layer_map=F.map \
-#   -rd lef_files="A.lef B.lef" -rd gds_files="A.gds B.gds" -rd out_file=F.gds
 
 import sys
 

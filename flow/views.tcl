@@ -1,16 +1,13 @@
 # ============================================================================
 # views.tcl : abstract, timing model, SPEF, netlist and SDC of the block
 # ============================================================================
-#
-#   VIEW_CORNER=slow|typ|fast openroad -no_init -exit flow/views.tcl
-#
-# One corner a session: with several loaded the fast model takes the slow clock-to-output.
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(VIEW_CORNER)
 set out $BUILD/views
 file mkdir $out
 set_thread_count $THREADS
 
+# One corner a session: with several loaded the fast model takes the slow clock-to-output.
 read_db [stage_db final]
 load_libs [list $corner]
 write_extracted [list $corner] $out

@@ -1,11 +1,6 @@
 # ============================================================================
 # check_clock_tree.tcl : pix_clk insertion delay, skew and macro timing
 # ============================================================================
-#
-#   CHECK_CORNER=slow|typ|fast [CHECK_DB=x.odb] [CHECK_DAMAGE=1] openroad -no_init -exit scripts/check_clock_tree.tcl
-#
-# One corner a session, on extracted parasitics. CHECK_DAMAGE delays one SRAM's clock pin, so that the
-# check can be seen to fail.
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 set db     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_db final]}]
@@ -14,11 +9,13 @@ set out $BUILD/clock_check
 file mkdir $out
 set_thread_count $THREADS
 
+# One corner a session, on extracted wires.
 read_db $db
 load_libs [list $corner]
 set block [ord::get_db_block]
 
 # ---- a damaged copy: four delay cells in front of the first SRAM's clock pin ----------------------------
+# With CHECK_DAMAGE set, so that the check can be seen to fail.
 if {$damage} {
   set macro [lindex [block_insts] 0]
   set pin [lindex [lmap it [$macro getITerms] {expr {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK" ? $it : [continue]}}] 0]
@@ -26,7 +23,7 @@ if {$damage} {
   set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
   for {set i 0} {$i < 4} {incr i} {
     set cell [odb::dbInst_create $block $master "damage_delay_$i"]
-    $cell setLocation {*}[[$macro getBBox] ll]
+    $cell setLocation [[$macro getBBox] xMin] [[$macro getBBox] yMin]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $feed
     set feed [odb::dbNet_create $block "damage_net_$i"]

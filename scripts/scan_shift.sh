@@ -2,11 +2,6 @@
 # ============================================================================
 # scan_shift.sh : scan shift simulation of a netlist in Icarus
 # ============================================================================
-#
-#   scripts/scan_shift.sh [--selftest] NETLIST SDF CHAINS OUT_DIR
-#
-# Exit 0 when every chain of CHAINS (flow/scan.tcl's report) returns its pattern. With --selftest one
-# chain is cut in a copy of the netlist, and exit 0 means the simulation caught it.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,7 +39,8 @@ if [ "${#lengths[@]}" -eq 0 ]; then
   exit 1
 fi
 
-# A cut chain: the scan input of the middle cell of chain 2 tied low
+# With --selftest, a cut chain: the scan input of the middle cell of chain 2 tied low. The run then
+# passes only when the simulation catches it.
 if [ "$selftest" -eq 1 ]; then
   victim=$(awk '$1 == "chain" { k = $2; n = $6; i = 0; next }
                 k == 2 && $1 != "lockup" { i++; if (i == int(n / 2)) { print $1; exit } }' "$chains")
@@ -70,8 +66,8 @@ EOF
 fi
 
 # Plain names for the simulator: Icarus reads neither escaped names in an SDF, nor its interconnect
-# delays, nor conditions on paths, so both files get the same simple names and the SDF keeps the
-# unconditional cell delays only.
+# delays, nor conditions on paths, nor bus pins, so both files get the same simple names and the SDF
+# keeps the unconditional delays of the standard cells only.
 python3 - "$netlist" "$sdf" "$out/plain.v" "$out/cells.sdf" <<'PYTHON'
 import re
 import sys
@@ -91,19 +87,22 @@ open(plain_netlist, "w").write(re.sub(r"\\(\S+)", lambda m: names[m.group(1)], t
 lines = []
 skip = False
 for line in open(sdf):
-    if skip or line.lstrip().startswith("(INTERCONNECT "):
+    if skip or line.lstrip().startswith(("(INTERCONNECT ", "(VOLTAGE ", "(PROCESS ", "(TEMPERATURE ")):
         skip = False
         continue
     if line.lstrip().startswith("(COND "):
         skip = True
+        continue
+    if "[" in line and not line.lstrip().startswith("(INSTANCE "):
         continue
     match = re.match(r"(\s*\(INSTANCE )(.+)\)\s*$", line)
     if match:
         name = match.group(2).replace("\\", "")
         line = f"{match.group(1)}{names.get(name, name)})\n"
     lines.append(line)
-text = re.sub(r"\(DELAY\s*\(ABSOLUTE\s*\)\s*\)", "", "".join(lines))
-text = re.sub(r"\(CELL\s*\(CELLTYPE \"[^\"]*\"\)\s*\(INSTANCE\)\s*\)", "", text)
+text = re.sub(r"\(TIMINGCHECK.*?\n  \)\n", "", "".join(lines), flags=re.DOTALL)
+text = re.sub(r"\(DELAY\s*\(ABSOLUTE\s*\)\s*\)", "", text)
+text = re.sub(r"\(CELL\s*\(CELLTYPE \"[^\"]*\"\)\s*\(INSTANCE[^)]*\)\s*\)", "", text)
 open(plain_sdf, "w").write(text)
 PYTHON
 netlist=$out/plain.v

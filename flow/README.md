@@ -17,9 +17,10 @@
 | scan | scan.tcl | place/sarez_scc.odb | sarez_scc.odb, chains.txt (chain order) |
 | cts | cts.tcl (slow corner only) | scan/sarez_scc.odb | sarez_scc.odb, latency.rpt |
 | cts_repair | cts_repair.tcl | cts/sarez_scc.odb | sarez_scc.odb, timing.txt |
-| grt | grt.tcl | cts_repair/sarez_scc.odb | sarez_scc.odb, congestion*.rpt, antennas.rpt |
+| grt | grt.tcl, grt_shift.tcl | cts_repair/sarez_scc.odb | sarez_scc.odb, congestion*.rpt, antennas.rpt |
 | route | route.tcl | grt/sarez_scc.odb | sarez_scc.odb, drc.rpt, antennas.rpt |
-| final | final.tcl, stream.py (klayout) | route/sarez_scc.odb | sarez_scc.odb/.def/.v/.sdc/.gds |
+| route_repair | extract.tcl, route_repair.tcl | route/sarez_scc.odb | sarez_scc.odb, slow.spef, fast.spef |
+| final | final.tcl, stream.py (klayout) | route_repair/sarez_scc.odb | sarez_scc.odb/.def/.v/.sdc/.sdf/.gds |
 | clock_check | ../scripts/check_clock_tree.tcl (slow, typ, fast) | final/sarez_scc.odb | slow.txt, typ.txt, fast.txt |
 | views | views.tcl (one corner a session) | final/sarez_scc.odb | .lef, .lib per corner, .spef per corner, .v, .sdc |
 
@@ -41,7 +42,7 @@
   rail above it, across the whole core and the SRAMs (vias to their Metal4 VDD!, VDDARRAY!, VSS!);
   TopMetal1 straps (5 um) upright, pitch dividing the tile pitch with a pair centred on every
   gap between tiles, carrying the VDD/VSS pins. Nothing on TopMetal2.
-- Back end (flow/backend.mk): `make final` runs scan, cts, cts-repair, grt, route and final;
+- Back end (flow/backend.mk): `make final` runs scan, cts, cts-repair, grt, route, route-repair and final;
   `make backend-summary` prints one line a stage (WNS, TNS, hold, overflow, router markers, cells,
   area, utilisation). `make clock-check`, `make scan-sim` and `make scan-sim-selftest` are the
   checks that sign-off does not make; `make views` writes the hand-off views.
