@@ -35,8 +35,48 @@ if {[llength $bare]} {
     -distance_between_buffers $CTS_BUFFER_DISTANCE \
     -dont_use_dummy_load
   set_propagated_clock [all_clocks]
-  detailed_placement
-  global_connect
-  check_placement -verbose
 }
+
+# ---- fanout: the kit's limit of 8 holds on clock nets too -----------------------------------------------
+# Where a gate's tree is small, the builder places no buffer between its root and the leaves, so the
+# root drives up to 32 leaf buffers. Such loads are split by position into groups, each behind a buffer.
+proc clock_loads {net} {
+  return [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
+}
+set CTS_SPLIT_BUFFER sg13g2_buf_8
+set block [ord::get_db_block]
+set splits 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [clock_loads $net]
+    if {[llength $loads] <= $CTS_LEAF_LIMIT} continue
+    set groups [expr {min($CTS_LEAF_LIMIT, int(ceil([llength $loads] / double($CTS_LEAF_LIMIT))))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set placed [lmap it $loads {list $it [um [lindex [$it getAvgXY] 1]] [um [lindex [$it getAvgXY] 2]]}]
+    set xs [lmap p $placed {lindex $p 1}]
+    set ys [lmap p $placed {lindex $p 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set ordered [lsort -real -index [expr {$wide ? 1 : 2}] $placed]
+    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 2}]] / [llength $group]}]
+      set pins [lmap g $group {get_pins "[[[lindex $g 0] getInst] getName]/[[[lindex $g 0] getMTerm] getName]"}]
+      insert_buffer -buffer_cell $CTS_SPLIT_BUFFER -load_pins $pins -location [list $x $y] \
+        -buffer_name clk_split_buffer_$splits -net_name clk_split_$splits
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr splits
+    }
+    set changed 1
+  }
+}
+say "clock nets split for fanout: $splits buffers"
+
+set_propagated_clock [all_clocks]
+detailed_placement
+global_connect
+check_placement -verbose
 write_db $out/$DESIGN.odb

@@ -6,7 +6,7 @@ set out $BUILD/final
 file mkdir $out
 set_thread_count $THREADS
 
-load_db route_repair {slow fast}
+load_db route_eco {slow fast}
 apply_dont_use
 
 # ---- fill: plain fill cells only (decap cells break M1.b next to the rails) -------------------------------
@@ -27,7 +27,7 @@ write_extracted {slow fast} $out
 read_extracted {slow fast} $out
 report_stage_timing final $out
 write_sdf -scene slow -include_typ -no_timestamp -no_version $out/$DESIGN.sdf
-set fh [open $BUILD/route_repair/record.txt]
+set fh [open $BUILD/route_eco/record.txt]
 set markers [lindex [regexp -all -inline {\S+} [read $fh]] 5]
 close $fh
 record_stage final $out - $markers

@@ -300,6 +300,20 @@ proc block_readers {sinks} {
   return $found
 }
 
+# Each net's terminals, their cells and where they sit, to find the nets that a repair touched.
+proc net_terminals {} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set terms {}
+    foreach it [$net getITerms] {
+      set inst [$it getInst]
+      lappend terms "[$inst getName]/[[$it getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set found [$net getName] [lsort $terms]
+  }
+  return $found
+}
+
 # Detailed route, then antenna repair and routing again while the checker finds any; returns the
 # router's markers.
 proc route_clean {route_args out} {

@@ -20,23 +20,9 @@ foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustmen
 read_extracted {slow fast} $out
 report_stage_timing route_extracted $out
 
-# Each net's terminals, their cells and where they sit, to find the nets that a repair touched.
-proc terminals {} {
-  set found [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set terms {}
-    foreach it [$net getITerms] {
-      set inst [$it getInst]
-      lappend terms "[$inst getName]/[[$it getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set found [$net getName] [lsort $terms]
-  }
-  return $found
-}
-
 # ---- repair: slew and load, setup, hold ----------------------------------------------------------------
 # The global router follows every edit from here, so that new nets get guides too.
-set before [terminals]
+set before [net_terminals]
 global_route -start_incremental
 repair_design -match_cell_footprint
 repair_timing -setup -repair_tns $PLACE_TNS_END_PERCENT -setup_margin $ROUTE_SETUP_MARGIN -match_cell_footprint
@@ -46,7 +32,7 @@ global_connect
 
 # ---- route the touched nets again ------------------------------------------------------------------------
 set touched 0
-dict for {name terms} [terminals] {
+dict for {name terms} [net_terminals] {
   if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
   set net [[ord::get_db_block] findNet $name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
