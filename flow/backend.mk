@@ -1,12 +1,6 @@
 # ============================================================================
 # backend.mk : scan, clock tree, routing, GDS and hand-off views
 # ============================================================================
-#
-#   make final BUILD=/var/cache/sarez/backend     every stage up to the routed, filled database and GDS
-#   make backend-checks                           scan shift simulation and clock tree figures
-#   make views                                    abstract, Liberty per corner, netlist, SPEF, SDC
-#
-# Each stage reads the previous one's database and is redone only when its inputs change (flow/stage.sh).
 
 SCAN_DB        := $(BUILD)/scan/$(DESIGN).odb
 CTS_DB         := $(BUILD)/cts/$(DESIGN).odb
@@ -14,6 +8,7 @@ CTS_REPAIR_DB  := $(BUILD)/cts_repair/$(DESIGN).odb
 GRT_DB         := $(BUILD)/grt/$(DESIGN).odb
 ROUTE_DB       := $(BUILD)/route/$(DESIGN).odb
 REPAIR_DB      := $(BUILD)/route_repair/$(DESIGN).odb
+ECO_DB         := $(BUILD)/route_eco/$(DESIGN).odb
 FINAL_DB       := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS      := $(BUILD)/final/$(DESIGN).gds
 FINAL_V        := $(BUILD)/final/$(DESIGN).v
@@ -23,8 +18,9 @@ KIT_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(MACRO).gds
 LAYER_MAP      := $(PLATFORM)/sg13g2.map
 RCX_RULES      := $(PLATFORM)/IHP_rcx_patterns.rules
 
-.PHONY: scan cts cts-repair grt route route-repair final gds backend backend-summary clock-check \
-        clock-check-selftest scan-sim scan-sim-selftest backend-checks views clean-backend
+.PHONY: scan cts cts-repair grt route route-repair route-eco final gds backend backend-summary clock-check \
+        clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest backend-checks signoff \
+        views clean-backend
 
 # ---- stages ---------------------------------------------------------------------------------------
 scan: place
@@ -56,9 +52,18 @@ route-repair: route
 	    EXTRACT_STAGE=$$input EXTRACT_DIR=$(BUILD)/route_repair $(OR) flow/extract.tcl && \
 	    REPAIR_INPUT=$$input $(OR) flow/route_repair.tcl || exit 1; input=route_repair; done'
 
+# Nets still over a slew, load or fanout limit on extracted wires get a stronger driver.
+ECO_ROUNDS ?= 2
+route-eco: route-repair
+	@$(STAGE) $(BUILD)/route_eco "$(REPAIR_DB) flow/route_eco.tcl flow/extract.tcl $(STAGE_LIBS) $(RCX_RULES)" \
+	  "threads=$(THREADS) rounds=$(ECO_ROUNDS)" -- \
+	  sh -c 'input=route_repair; for round in $$(seq $(ECO_ROUNDS)); do \
+	    EXTRACT_STAGE=$$input EXTRACT_DIR=$(BUILD)/route_eco $(OR) flow/extract.tcl && \
+	    ECO_INPUT=$$input $(OR) flow/route_eco.tcl || exit 1; input=route_eco; done'
+
 # The final database, netlist and DEF, then the GDS streamed from the DEF by KLayout.
-final: route-repair
-	@$(STAGE) $(BUILD)/final "$(REPAIR_DB) flow/final.tcl flow/stream.py $(STAGE_LIBS) $(KIT_GDS) $(LAYER_MAP)" "threads=$(THREADS)" -- \
+final: route-eco
+	@$(STAGE) $(BUILD)/final "$(ECO_DB) flow/final.tcl flow/stream.py $(STAGE_LIBS) $(KIT_GDS) $(LAYER_MAP)" "threads=$(THREADS)" -- \
 	  sh -c '$(OR) flow/final.tcl && klayout -zz -r flow/stream.py \
 	    -rd def_file=$(BUILD)/final/$(DESIGN).def -rd top_cell=$(DESIGN) -rd layer_map=$(LAYER_MAP) \
 	    -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd out_file=$(FINAL_GDS)'
@@ -70,7 +75,7 @@ backend: final
 
 backend-summary:
 	@{ printf "%-12s %8s %10s %8s %9s %8s %7s %9s %6s\n" stage wns_ns tns_ns hold_ns overflow drc cells area_um2 util; \
-	   cat $(foreach s,scan cts cts_repair grt route route_repair final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
+	   cat $(foreach s,scan cts cts_repair grt route route_repair route_eco final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
 	  | tee $(BUILD)/backend_summary.txt
 
 # ---- checks outside the sign-off command ---------------------------------------------------------------
@@ -97,11 +102,30 @@ scan-sim: final
 scan-sim-selftest: final
 	scripts/scan_shift.sh --selftest $(FINAL_V) $(FINAL_SDF) $(BUILD)/scan/chains.txt $(BUILD)/scan_sim_selftest
 
-backend-checks: clock-check clock-check-selftest scan-sim scan-sim-selftest
+# Floorplan, pin and utilisation targets on the final database.
+layout-check: final
+	@$(STAGE) $(BUILD)/layout_check "$(FP_DB) $(FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL)" "" -- \
+	  env PLACE_DB=$(FINAL_DB) $(OR) scripts/check_floorplan.tcl
+
+# No TopMetal2 shape in the GDS; the selftest draws one and must fail.
+gds-check: final
+	klayout -zz -r scripts/check_gds_layers.py -rd gds=$(FINAL_GDS)
+
+gds-check-selftest: final
+	@if klayout -zz -r scripts/check_gds_layers.py -rd gds=$(FINAL_GDS) -rd selftest=1; then \
+	  echo "GDS check passed a TopMetal2 shape"; exit 1; else echo "GDS check fails on a TopMetal2 shape: good"; fi
+
+backend-checks: clock-check clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest
+
+# The whole block from its sources to GDS, the sign-off command and the checks it does not make.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
+signoff:
+	scripts/signoff.sh
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/route_repair $(BUILD)/final \
-	       $(BUILD)/clock_check $(BUILD)/clock_check_selftest $(BUILD)/scan_sim $(BUILD)/scan_sim_selftest $(BUILD)/views
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/route_repair $(BUILD)/route_eco $(BUILD)/final \
+	       $(BUILD)/clock_check $(BUILD)/clock_check_selftest $(BUILD)/scan_sim $(BUILD)/scan_sim_selftest $(BUILD)/views \
+	       $(BUILD)/layout_check $(BUILD)/signoff_steps
 
 # ---- hand-off views ---------------------------------------------------------------------------------
 views: final

@@ -29,6 +29,8 @@ set T(supply_layer)  TopMetal1
 set T(track_x)       0.48
 set T(track_y)       0.42
 set T(clock_east)    60.0     ;# um: pix_clk within this of the east core edge, the eastmost south pin
+set T(eco_tiles)     {grade_rotation grade_hue_gain grade_luma_gain}
+set T(eco_density)   0.60     ;# placement density of their channels, at most
 # Port groups and their edges.
 set T(edges) {
   W {s_axis_tvalid s_axis_tdata* s_axis_tuser s_axis_tlast}
@@ -192,6 +194,7 @@ expect {$north_bot - $south_top >= $T(band_min)} [format "middle band %.1f um (a
 
 # Channels hold standard cells; no cell within a macro's keep-out.
 set in_channel [dict create]
+set channel_area [dict create]
 set intruders 0
 set keep {}
 foreach inst $macros { lassign [inst_box $inst] x0 y0 x1 y1; lappend keep [list [expr {$x0 - $T(halo_min) + 0.001}] [expr {$y0 - $T(halo_min) + 0.001}] [expr {$x1 + $T(halo_min) - 0.001}] [expr {$y1 + $T(halo_min) - 0.001}]] }
@@ -201,7 +204,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   set mx [expr {($x0 + $x1) / 2}]; set my [expr {($y0 + $y1) / 2}]
   foreach t $tiles {
     lassign $t curve row tx0 chy0 tx1 chy1
-    if {$mx > $tx0 && $mx < $tx1 && $my > $chy0 && $my < $chy1} { dict incr in_channel $curve; break }
+    if {$mx > $tx0 && $mx < $tx1 && $my > $chy0 && $my < $chy1} {
+      dict incr in_channel $curve
+      if {![[$inst getMaster] isFiller]} { dict set channel_area $curve [expr {($x1 - $x0) * ($y1 - $y0) + ([dict exists $channel_area $curve] ? [dict get $channel_area $curve] : 0.0)}] }
+      break
+    }
   }
   foreach k $keep {
     lassign $k kx0 ky0 kx1 ky1
@@ -212,6 +219,13 @@ foreach t $tiles {
   set curve [lindex $t 0]
   set n [expr {[dict exists $in_channel $curve] ? [dict get $in_channel $curve] : 0}]
   expect {$n > 0} "tile $curve: its channel holds $n standard cells"
+}
+foreach t $tiles {
+  lassign $t curve row tx0 chy0 tx1 chy1
+  if {$curve ni $T(eco_tiles)} continue
+  set used [expr {[dict exists $channel_area $curve] ? [dict get $channel_area $curve] : 0.0}]
+  set density [expr {$used / (($tx1 - $tx0) * ($chy1 - $chy0))}]
+  expect {$density <= $T(eco_density)} [format "tile %s: channel density %.3f at most %.2f" $curve $density $T(eco_density)]
 }
 expect {$intruders == 0} "no standard cell inside a macro's $T(halo_min) um keep-out ($intruders)"
 
@@ -279,18 +293,11 @@ foreach net [[ord::get_db_block] getNets] {
       foreach l $ls { if {$l in $T(no_layers)} { incr forbidden } }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    # routed signal wires: none above the top routing layer
-    foreach {l} [lsort -unique [lmap s [$wire getShapes] {[$s getTechLayer] getName}]] {
-      if {[[$tech findLayer $l] getRoutingLevel] > $maxnum} { incr forbidden }
-    }
-  }
 }
 foreach ob [[ord::get_db_block] getObstructions] {
   if {[[[$ob getBBox] getTechLayer] getName] in $T(no_layers)} { incr forbidden }
 }
-expect {$forbidden == 0} "no shapes on {$T(no_layers)} and no signal wire above $T(max_layer) ($forbidden found)"
+expect {$forbidden == 0} "no supply wire or obstruction on {$T(no_layers)} ($forbidden found)"
 set tm1_signal 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

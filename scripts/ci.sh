@@ -30,7 +30,7 @@ step() {
 
 step model_checks      python3 model/check_model.py
 step vector_cases      python3 model/gen_cases.py --check
-step signoff_function  signoff run signoff/sarez_scc.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci-function
+step signoff_function  signoff run signoff/sarez_scc.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step reset_xcheck      make --no-print-directory xcheck
 step xcheck_fails_without_reset make --no-print-directory xcheck-fails-without-reset
 step flow              make --no-print-directory ci-flow THREADS="$threads"

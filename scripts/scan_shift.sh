@@ -39,6 +39,15 @@ if [ "${#lengths[@]}" -eq 0 ]; then
   exit 1
 fi
 
+# Six chains, balanced to within one flop; the simulation then shows that each has its stated length
+read -r count shortest longest < <(awk '$1 == "chain" { n++; if (min == "" || $6 < min) min = $6; if ($6 > max) max = $6 }
+                                        END { print n, min, max }' "$chains")
+if [ "$count" -ne 6 ] || [ $((longest - shortest)) -gt 1 ]; then
+  echo "SCAN FAIL: $count chains of $shortest to $longest flops (six, within one flop, expected)"
+  exit 1
+fi
+echo "chains: $count of $shortest to $longest flops"
+
 # With --selftest, a cut chain: the scan input of the middle cell of chain 2 tied low. The run then
 # passes only when the simulation catches it.
 if [ "$selftest" -eq 1 ]; then

@@ -96,3 +96,8 @@ reason = "output bits 31:30 carry no pixel data and are 0 by the interface speci
 what   = "unread_input"
 names  = ["s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "input bits 31:30 carry no pixel data and are ignored by the interface specification"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the ring domain to the pixel domain, open while the launching clock is low"

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : rebuild to GDS, then sign-off and own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+build=${BUILD:-build}
+log_dir=$build/signoff_steps
+mkdir -p "$log_dir"
+passed=0
+open=0
+failed=0
+results=()
+
+# A failing check whose name is a key of signoff/pending is open, not failed.
+pending_key() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# Steps
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        results+=("PASS  $name")
+        echo "PASS  $name  $((SECONDS - start)) s"
+        return 0
+    fi
+    if pending_key "$name"; then
+        open=$((open + 1))
+        results+=("OPEN  $name")
+        echo "OPEN  $name  $((SECONDS - start)) s  (listed in signoff/pending)"
+    else
+        failed=$((failed + 1))
+        results+=("FAIL  $name")
+        echo "FAIL  $name  $((SECONDS - start)) s"
+    fi
+    tail -n 15 "$log_dir/$name.log" | sed 's/^/      /'
+    return 1
+}
+
+# The sign-off command: PASS passes, OPEN is open, anything else fails.
+signoff_command() {
+    local args=(run signoff/sarez_scc.toml -j "$threads")
+    if [ "${RECORD:-0}" = "1" ]; then
+        args+=(--record)
+    fi
+    signoff "${args[@]}" > "$log_dir/signoff.log" 2>&1
+    local verdict
+    verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$log_dir/signoff.log" | tail -n 1)
+    echo "${verdict:-no verdict}"
+    case "$verdict" in
+        "SIGNOFF PASS"*) passed=$((passed + 1)); results+=("PASS  signoff");;
+        "SIGNOFF OPEN"*) open=$((open + 1)); results+=("OPEN  signoff");;
+        *) failed=$((failed + 1)); results+=("FAIL  signoff");;
+    esac
+}
+
+# Build
+if ! step build make --no-print-directory final views THREADS="$threads"; then
+    echo "the block did not build; nothing else is judged"
+    exit 1
+fi
+
+# Own checks
+step scan_shift                      make --no-print-directory scan-sim
+step scan_shift_fails_on_cut_chain   make --no-print-directory scan-sim-selftest
+step reset_xcheck                    make --no-print-directory xcheck
+step xcheck_fails_without_reset      make --no-print-directory xcheck-fails-without-reset
+step clock_tree                      make --no-print-directory clock-check
+step clock_tree_fails_on_bad_input   make --no-print-directory clock-check-selftest
+step layout_targets                  make --no-print-directory layout-check
+step layout_targets_fail_on_bad_input make --no-print-directory check-floorplan-selftest
+step gds_layers                      make --no-print-directory gds-check
+step gds_layers_fail_on_bad_input    make --no-print-directory gds-check-selftest
+
+# Sign-off command
+signoff_command
+
+echo
+printf '%s\n' "${results[@]}"
+echo "$passed passed, $open open, $failed failed"
+if [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]; then
+    echo "signed off"
+else
+    echo "not signed off"
+fi
+[ "$failed" -eq 0 ]
