@@ -153,4 +153,11 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$(PICTURE_STAGE)/instances.csv \
 	  -rd png=$(BUILD)/$(PICTURE_STAGE)/placement.png -rd width=$(PICTURE_WIDTH)
 
+# make gds-picture writes $(BUILD)/final/layout.png from the final GDS
+KLAYOUT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: gds-picture
+gds-picture:
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/final/$(DESIGN).gds -rd png=$(BUILD)/final/layout.png \
+	  -rd lyp=$(KLAYOUT_LYP) -rd width=$(PICTURE_WIDTH)
+
 include flow/backend.mk

@@ -69,3 +69,9 @@ S5     After a ring reset an old queued read can   high      The tag counter is 
        answer a new read under the same tag.                 ring reset alone and cleared only with the
                                                              FIFO pointers.
 =====  ==========================================  ========  ===========================================  =============================
+
+The change of the frozen RTL that gives each curve tile its own copy of the
+live-bank select (specification, section 4) was reviewed in the same way. No
+failing case was found. The one finding, that a scan shift leaves the copies
+unequal until the next pixel reset, is met by the reset rule in the
+integration notes.

@@ -53,6 +53,9 @@ Full scan runs in six chains, ``scan_in[5:0]`` to ``scan_out[5:0]``, shifted
 on ``pix_clk`` at 25 MHz with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` also selects ``pix_clk`` for the ring domain and bypasses the
 reset synchronizers. In functional operation both test pins must be tied low.
+Both resets must be asserted after a scan test and before video or ring
+traffic, because a shift leaves every register, including each curve tile's
+copy of the live-bank select, at an arbitrary value.
 
 5. Revisions
 ============

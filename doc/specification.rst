@@ -166,7 +166,11 @@ P      RTL          Synthesized cells    Without ABC buffers  Latency
 10     run 2        35,625               28,265               21
 12     run 2        36,806               29,343               22
 14     run 2        38,570               30,635               23
+14     frozen       38,956               30,902               23
 =====  ===========  ===================  ===================  =========
+
+The last row is the frozen RTL (section 7.1), in which each curve tile keeps
+its own copy of the live-bank select.
 
 3.3 Conversion
 --------------
@@ -349,7 +353,7 @@ start-of-frame pixel reaches the table address stage, so every pixel of a
 frame reads one set of tables. Each curve tile holds its own copy of the
 live-bank select and toggles it on the table port's swap pulse, at the same
 edge as the table port's own register. One select register for all twelve
-macros missed setup by 1.05 ns after extraction in run 3.
+macros missed setup by 1.05 ns after extraction in the trial routing of run 3.
 
 5. Test
 =======
@@ -435,17 +439,18 @@ channels from their west ends. The middle band between the rows holds the
 qualifier, the grading, the delay lines and the table port. The back-converter,
 the blend and the output registers fill the east region.
 
-The main sizes are derived in the following table from the placed design of
-run 2 (P = 14). The core area is the standard-cell area after scan
+The main sizes are derived in the following table from the frozen netlist
+(section 7.1). The core area is the standard-cell area after scan
 replacement plus the macro area, divided by the 50% utilization.
 
 =================================  ===================  =====================================
 Quantity                           Value                Derivation
 =================================  ===================  =====================================
-Standard-cell area after scan      0.535 mm2            placed cells, run 2 (50.7%)
+Standard-cell area after scan      0.521 mm2            floorplan, without ABC's buffers
 Macro area                         0.594 mm2            12 x 416.64 x 118.78 um
-Core area                          2.224 mm2            (cells at floorplan + macros) / 0.50
-Core outline                       2109.12 x 1054.62    2:1, snapped to the row and site grid
+Core area                          2.224 mm2            (cells + macros) / 0.50 = 2.230, snapped
+Core outline                       2109.12 x 1054.62    2:1, on the row and site grid
+Die outline                        2139.84 x 1069.74    core plus 15.36 and 7.56 um margins
 Tile                               416.64 x 327.56      2 x 118.78 + 90 um channel
 Tile row                           1329.92 um           3 x 416.64 + 2 x 40 um gaps
 West region                        420 um               converter, dividers, ring node
@@ -457,6 +462,23 @@ Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1. TopMetal2
 belongs to the chip and is not drawn. Over a macro only Metal5, which runs
 horizontally, is free for signals, so vertical traffic between the rows and
 the middle band uses the gaps between tiles.
+
+7.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 1a98da4, with P = 14 and a latency of 23
+cycles. From the freeze on, every RTL change needs a reason from a report, a
+review finding or a failing test. The frozen netlist is given in the
+following table.
+
+=================================  =====================================
+Quantity                           Value
+=================================  =====================================
+Synthesized standard cells         38,956 (30,902 without ABC's buffers)
+Standard-cell area after scan      521,381 um2
+Macro area                         593,862 um2 (12 SRAMs)
+Die outline at 50% utilization     2139.84 x 1069.74 um (2:1)
+=================================  =====================================
 
 8. Clock tree
 =============

@@ -1,0 +1,192 @@
+==============================
+Sarez-SCC implementation flow
+==============================
+
+The block is built by ``make`` from its RTL to a routed, filled GDS in
+OpenROAD and Yosys, in stages. Each stage reads the database of the stage
+before it, writes its own under ``build/STAGE/``, and is run again only when
+the SHA-256 of its inputs (files, scripts, settings, tool versions and the
+thread count) changes, so dates do not matter. The thread count is pinned
+for every tool, so that a run repeats exactly. Settings are kept in
+``flow/config.tcl`` by stage, procedures shared by the stages in
+``flow/lib.tcl``, and every size is found from the design by query.
+
+1. Stages
+=========
+
+The stages run in the following order. ``make final`` runs them all, and
+``make backend-summary`` prints one line a stage from scan on.
+
+============  =======================  ===================================================
+Stage         Script                   Work
+============  =======================  ===================================================
+synth         flow/synth.tcl           read_slang, wrappers kept through mapping, ABC
+                                       with the area script at the pixel period
+floorplan     flow/floorplan.tcl       ABC buffers removed, scan flops in, outline from
+                                       the cell and SRAM area, tiles, pins
+pdn           flow/pdn.tcl             Metal1 rails, Metal5 and TopMetal1 straps
+place         flow/place.tcl           timing- and routability-driven placement, repair
+scan          flow/scan.tcl            six chains stitched by placement, lockup latch,
+                                       port buffers, electrical repair
+cts           flow/cts.tcl,            trunk, tree, ring domain balanced for shift, trees
+              flow/cts_gates.tcl       under missed gates, clock fanout split
+cts_repair    flow/cts_repair.tcl      budgets from the mean arrival, setup and hold
+                                       repair at both corners
+grt           flow/grt.tcl,            SRAM antenna diodes, global route, clock balance,
+              flow/grt_shift.tcl       repair, then hold repair in scan shift
+route         flow/route.tcl           detailed route, antenna repair
+route_repair  flow/route_repair.tcl    two rounds of repair on wires extracted by
+                                       flow/extract.tcl, touched nets routed again
+route_eco     flow/route_eco.tcl       nets over a slew, load or fanout limit on
+                                       extracted wires get a stronger driver
+final         flow/final.tcl,          fill cells, database, DEF, netlist, SDF, then the
+              flow/stream.py           GDS streamed by KLayout
+views         flow/views.tcl           LEF, Liberty and SPEF per corner, netlist, SDC
+============  =======================  ===================================================
+
+2. Synthesis and floorplan
+==========================
+
+Synthesis keeps the wrappers (``clock_gate``, ``clock_mux``, ``reset_sync``
+and ``bit_sync``) as hierarchy through mapping and flattens last. ABC runs
+with the area script at the pixel period, which maps for delay. Cell counts
+are reported with and without ABC's buffers, and the floorplan removes
+those buffers before anything else.
+
+Scan replacement runs at the floorplan, before the grid exists, because it
+crashes on this kit once the grid is built. The core is sized from the area
+of the cells after scan replacement and of the twelve SRAMs at 50%
+utilization and 2:1, on whole rows and sites. Routing tracks lie on the
+cells' grid (0.48 um across, 0.42 um up) on Metal1 to Metal5. The SRAM tiles
+are placed by master and curve name, with their keep-outs as placement
+blockages, and the pins go to their edges with ``pix_clk`` at the southeast
+corner.
+
+3. Power grid
+=============
+
+Metal1 follow-pin rails carry the cells' supplies. Metal5 straps, 2 um wide
+every eight rows, run over the whole core and the SRAMs and connect to the
+SRAMs' Metal4 pins. Upright TopMetal1 straps, 5 um wide, carry the block's
+supply pins, at a pitch that divides the tile pitch with a pair centred on
+every gap between tiles. Nothing is drawn on TopMetal2.
+
+The Metal1 rails meet the Metal5 straps through single-cut stacks 4.8 um
+apart. The grid's default full-length via array along each strap closed
+Metal2 and Metal4 to vertical routing across it, which gave 27,674 gcells of
+vertical overflow. With the single cuts global routing has no overflow at
+the stock layer adjustment of 0.3.
+
+4. Scan
+=======
+
+The scan stage orders each clock domain's flops by a snake over upright
+strips 40 um wide, smaller domain first, and cuts the order into six chains
+whose lengths differ by one flop at most. A chain that changes domain does
+so through a ``sg13g2_dllrq_1`` lockup latch with ``RESET_B`` tied high,
+open while the launching clock is low. A flop that takes data from another
+domain or from a reset port is never the last of a chain nor the flop
+before a latch. The chain order is written to ``scan/chains.txt``. The
+lockup latches are named ``scan_lockup_*`` and are the netlist's only
+latches.
+
+5. Clock tree
+=============
+
+A trunk of ``sg13g2_buf_16`` cells runs from the ``pix_clk`` pin north along
+the east region and west along the middle band to the centre of the core.
+The tree builder follows the trunk to its last buffer and builds a balanced
+tree from there, with six sinks a leaf buffer. Every clock net that drives
+clock buffers routes on Metal4 and Metal5.
+
+The builder passed over one clock gate's net, which then drove 46 sinks at
+1 ns of slew. Where a gate's tree spans little, the builder also places no
+buffer between the tree's root and its leaves, so that the root drove up to
+32 leaf buffers against the kit's fanout limit of 8. A second session
+therefore builds a tree under any gate that still drives more sinks than a
+leaf may, and splits the loads of every clock net over 8 by position into
+groups behind ``sg13g2_buf_8`` cells.
+
+The ring clock mux is kept off the tree builder. It joins the trunk after
+the tree is built, behind buffers, until the ring domain's mean arrival in
+shift is within 0.1 ns of the pixel domain's.
+
+After global routing, each SRAM clock pin that is not 0.12 ns ahead of its
+earliest read-data register moves up the tree. Sinks of one net that all
+arrive more than 0.3 ns before the latest sink move behind a buffer fed from
+that net, in up to two rounds.
+
+6. Repair and routing
+=====================
+
+Repair runs with a slew limit of 0.9 ns from the scan stage on. With the
+kit's 2.5 ns, long nets behind small drivers passed repair at global route
+and then missed timing by 1.6 ns once extracted. The repair after detailed
+routing reads parasitics extracted in a session of its own, since
+extraction drops the router's patches and routes read back then fail.
+
+A few long nets into the SRAMs still came out of routing over the SRAM
+pins' slew limit (0.38 ns at the fast corner), and one SRAM output over its
+64 fF load limit. The ``route_eco`` stage reads the extracted wires, upsizes
+the driver of each such net or puts a ``sg13g2_buf_8`` at it, and routes the
+touched nets again, in two rounds.
+
+7. Checks outside the sign-off command
+======================================
+
+The following targets check what ``signoff`` does not measure. Each is seen
+to fail on a bad input by its selftest target.
+
+======================  ===============================  =========================================
+Target                  Checks                           Selftest (must fail)
+======================  ===============================  =========================================
+clock-check             insertion delay, skew, SRAM      one SRAM clocked through four delay
+                        clock pins before their read     cells
+                        registers, leaf sink counts, at
+                        slow, typical and fast corners
+scan-sim                six chains within one flop,      chain 2 cut in a copy of the netlist
+                        a pattern shifted through each
+                        chain of the final netlist
+layout-check            utilization, outline, tiles,     damaged settings (TopMetal2 allowed,
+                        keep-outs, channel density,      macros unmirrored, curves swapped)
+                        pin edges, supply layers
+gds-check               no TopMetal2 shape in the GDS    a TopMetal2 box drawn into the layout
+xcheck                  no unknown output after reset    resets held off
+======================  ===============================  =========================================
+
+``make clock-check`` measures every ``pix_clk`` sink, SRAM clock pins
+included, on extracted wires, each corner in a session of its own.
+
+``make scan-sim`` shifts a random pattern through every chain of the final
+netlist in Icarus, with the kit's cell models and the final SDF, at the
+40 ns scan clock, and compares each chain's output with its input delayed by
+the chain's length. Icarus reads neither escaped names, interconnect delays,
+path conditions nor bus pins in an SDF, so the script gives the netlist and
+the SDF the same plain names and keeps the unconditional delays of the
+standard cells. Without cell delays the simulator races along the clock tree
+and loses bits.
+
+The block is flat, so no flat-timing script is needed. The SDC sets no
+clock-path slew limit (``set_max_transition -clock_path``), so no script
+reads the slew on the clock tree. The sign-off command's own check holds
+clock pins to 150 ps at the typical corner.
+
+8. Sign-off
+===========
+
+``make signoff`` runs ``scripts/signoff.sh``. It builds the block from its
+sources to the GDS and the hand-off views, runs each check of section 7
+with its selftest, and then ``signoff run signoff/sarez_scc.toml`` in full,
+in both modes and at every corner. A step that fails while its name is a
+key of ``signoff/pending`` counts as open. ``RECORD=1`` writes the run's
+figures to ``runs/signoff.csv``. A run takes about two hours on eight
+threads.
+
+9. Hand-off views
+=================
+
+``make views`` writes the abstract LEF, a Liberty timing model and a SPEF
+for each of the slow, typical and fast corners, each corner in a session of
+its own, and the netlist and SDC. With several corners loaded, the fast
+model would take the slow corner's clock-to-output. The models are written
+from the functional SDC, so each input arc includes the SDC's driving cell.
