@@ -12,14 +12,17 @@ load_db $input {slow fast}
 apply_rc
 apply_dont_use
 read_flow_sdc {clock_tree_built 1}
+set_max_transition $REPAIR_MAX_SLEW [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
 foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
 read_extracted {slow fast} $out
 
-# ---- nets over the kit's slew, load and fanout limits, from extracted wires ---------------------------------
+# ---- nets over a slew, load or fanout limit, from extracted wires ------------------------------------------
 # Repair before detailed routing estimates the wires, and a few long nets into the SRAMs came out
-# far over the SRAM pins' slew limit (0.38 ns at the fast corner) once routed.
+# far over the SRAM pins' slew limit (0.38 ns at the fast corner) once routed. Rebuffering also fails
+# on a net whose straight path crosses an SRAM (RSZ-0075), which left one such net at 4.8 ns of slew,
+# so the repair stages' limit of 0.9 ns applies here too.
 proc limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
