@@ -153,6 +153,12 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$(PICTURE_STAGE)/instances.csv \
 	  -rd png=$(BUILD)/$(PICTURE_STAGE)/placement.png -rd width=$(PICTURE_WIDTH)
 
+# Slack by path group and tile channel density of one stage, into $(BUILD)/$(REPORT_STAGE)/path_groups.txt
+REPORT_STAGE ?= place
+.PHONY: report-paths
+report-paths:
+	REPORT_STAGE=$(REPORT_STAGE) $(OR) flow/report_paths.tcl
+
 # make gds-picture writes $(BUILD)/final/layout.png from the final GDS
 KLAYOUT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 .PHONY: gds-picture

@@ -111,9 +111,9 @@ set CTS_SHIFT_DELAY_MAX 40
 set CTS_SHIFT_BALANCE   0.1       ;# ns, mean latency of the pixel domain less that of the ring domain
 
 # Balance on global-route wires: SRAMs lead their read-data registers, early leaves get buffers.
-set CTS_MACRO_LEAD      0.12      ;# ns an SRAM clock pin is kept ahead of its earliest read-data register
-set CTS_TRIM_WINDOW     0.3       ;# ns below the latest sink that every leaf is brought within
-set CTS_TRIM_ROUNDS     2
+set CTS_MACRO_LEAD      0.2       ;# ns an SRAM clock pin is kept ahead of its earliest read-data register
+set CTS_TRIM_WINDOW     0.2       ;# ns below the latest sink that every leaf is brought within
+set CTS_TRIM_ROUNDS     6
 set CTS_STEP_CELL       sg13g2_buf_4
 set CTS_STEP_DELAY      0.1       ;# ns, about one clock buffer stage at the slow corner
 

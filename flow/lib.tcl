@@ -300,6 +300,53 @@ proc block_readers {sinks} {
   return $found
 }
 
+# ---- nets over a limit on extracted wires ------------------------------------------------------------------
+# Repair before detailed routing estimates the wires, and a few long nets into the SRAMs came out
+# far over the SRAM pins' slew limit (0.38 ns at the fast corner) once routed. Rebuffering also fails
+# on a net whose straight path crosses an SRAM (RSZ-0075), which left one such net at 4.8 ns of slew.
+# Names of the nets with a pin over a slew, load or fanout limit of the loaded corners and SDC.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { lappend nets [[sta::sta_to_db_net $net] getName] }
+  }
+  return [lsort -unique $nets]
+}
+
+# A small buffer or inverter driving such a net becomes its _8 size; any other driver gets a buf_8
+# beside it. Clock nets are left to the tree.
+proc strengthen_nets {names prefix} {
+  set block [ord::get_db_block]
+  set upsized 0
+  set buffered 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} { say "left alone: $name (clock tree)"; continue }
+    set driver ""
+    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
+    if {$driver eq ""} { say "left alone: $name (driven by a port)"; continue }
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} [[$inst getMaster] getName] -> kind]} {
+      replace_cell [$inst getName] sg13g2_${kind}_8
+      incr upsized
+    } else {
+      set box [$driver getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -net $name -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name ${prefix}_$buffered
+      incr buffered
+    }
+  }
+  say "drivers upsized: $upsized, buffers inserted: $buffered"
+}
+
 # Each net's terminals, their cells and where they sit, to find the nets that a repair touched.
 proc net_terminals {} {
   set found [dict create]

@@ -7,9 +7,17 @@ set out $BUILD/$stage
 set_thread_count $THREADS
 
 load_db $stage {slow fast}
-read_flow_sdc
 apply_rc
-estimate_parasitics -placement
+
+# Extracted wires and the built tree where the stage has them, placement estimates before
+if {[file exists $out/slow.spef] && [file exists $out/fast.spef]} {
+  read_flow_sdc {clock_tree_built 1}
+  set_propagated_clock [all_clocks]
+  read_extracted {slow fast} $out
+} else {
+  read_flow_sdc
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Path groups

@@ -19,55 +19,14 @@ foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustmen
 read_extracted {slow fast} $out
 
 # ---- nets over a slew, load or fanout limit, from extracted wires ------------------------------------------
-# Repair before detailed routing estimates the wires, and a few long nets into the SRAMs came out
-# far over the SRAM pins' slew limit (0.38 ns at the fast corner) once routed. Rebuffering also fails
-# on a net whose straight path crosses an SRAM (RSZ-0075), which left one such net at 4.8 ns of slew,
-# so the repair stages' limit of 0.9 ns applies here too.
-proc limit_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [sta::redirect_string_end]
-  set nets {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} { lappend nets [[sta::sta_to_db_net $net] getName] }
-  }
-  return [lsort -unique $nets]
-}
-
 set violators [limit_violators]
 say "nets over a limit: [llength $violators] {[lrange $violators 0 19]}"
 
 # ---- fixes: a stronger driver, or a buffer at the driver ------------------------------------------------------
-set ECO_BUFFER sg13g2_buf_8
 set block [ord::get_db_block]
 set before [net_terminals]
 global_route -start_incremental
-set upsized 0
-set buffered 0
-foreach name $violators {
-  set net [$block findNet $name]
-  if {[$net getSigType] eq "CLOCK"} { say "left alone: $name (clock tree)"; continue }
-  set driver ""
-  foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
-  if {$driver eq ""} { say "left alone: $name (driven by a port)"; continue }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind]} {
-    replace_cell [$inst getName] sg13g2_${kind}_8
-    incr upsized
-  } else {
-    set box [$driver getBBox]
-    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -net $name -buffer_cell $ECO_BUFFER -location [list $x $y] -buffer_name eco_buffer_$buffered
-    incr buffered
-  }
-}
-say "drivers upsized: $upsized, buffers inserted: $buffered"
+strengthen_nets $violators eco_buffer
 detailed_placement
 global_connect
 

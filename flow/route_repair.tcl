@@ -24,6 +24,7 @@ report_stage_timing route_extracted $out
 # The global router follows every edit from here, so that new nets get guides too.
 set before [net_terminals]
 global_route -start_incremental
+strengthen_nets [limit_violators] repair_buffer
 repair_design -match_cell_footprint
 repair_timing -setup -repair_tns $PLACE_TNS_END_PERCENT -setup_margin $ROUTE_SETUP_MARGIN -match_cell_footprint
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
