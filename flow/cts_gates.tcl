@@ -37,13 +37,18 @@ if {[llength $bare]} {
   set_propagated_clock [all_clocks]
 }
 
-# ---- fanout: the kit's limit of 8 holds on clock nets too -----------------------------------------------
+# ---- fanout and span: the kit's limit of 8 holds on clock nets too ----------------------------------------
 # Where a gate's tree is small, the builder places no buffer between its root and the leaves, so the
 # root drives up to 32 leaf buffers. Such loads are split by position into groups, each behind a buffer.
+# A leaf whose registers lie on both sides of an SRAM is routed around it, and one such leaf reached
+# 203 ps of clock slew at the typical corner, so a leaf whose sinks leave a gap wider than CTS_SPLIT_GAP
+# is cut in two there.
 proc clock_loads {net} {
   return [lmap it [$net getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}]
 }
 set CTS_SPLIT_BUFFER sg13g2_buf_8
+set CTS_SPLIT_GAP    100.0    ;# um, most of an SRAM's height (118.78)
+set tree_cells [concat $CTS_BUFFERS $CTS_TRUNK_CELL $CTS_SHIFT_DELAY_CELL $CTS_SPLIT_BUFFER]
 set block [ord::get_db_block]
 set splits 0
 set changed 1
@@ -52,16 +57,34 @@ while {$changed} {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads [clock_loads $net]
-    if {[llength $loads] <= $CTS_LEAF_LIMIT} continue
-    set groups [expr {min($CTS_LEAF_LIMIT, int(ceil([llength $loads] / double($CTS_LEAF_LIMIT))))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    if {[llength $loads] < 2} continue
     set placed [lmap it $loads {list $it [um [lindex [$it getAvgXY] 1]] [um [lindex [$it getAvgXY] 2]]}]
     set xs [lmap p $placed {lindex $p 1}]
     set ys [lmap p $placed {lindex $p 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set ordered [lsort -real -index [expr {$wide ? 1 : 2}] $placed]
-    for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$span_x > $span_y ? 1 : 2}]
+    set ordered [lsort -real -index $index $placed]
+    set leaf 1
+    foreach it $loads { if {[[[$it getInst] getMaster] getName] in $tree_cells} { set leaf 0 } }
+    if {[llength $loads] > $CTS_LEAF_LIMIT} {
+      set groups [expr {min($CTS_LEAF_LIMIT, int(ceil([llength $loads] / double($CTS_LEAF_LIMIT))))}]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      set cuts {}
+      for {set first $size} {$first < [llength $ordered]} {incr first $size} { lappend cuts $first }
+    } elseif {$leaf} {
+      set gap -1.0
+      for {set k 1} {$k < [llength $ordered]} {incr k} {
+        set step [expr {[lindex $ordered $k $index] - [lindex $ordered [expr {$k - 1}] $index]}]
+        if {$step > $gap} { set gap $step; set cuts [list $k] }
+      }
+      if {$gap <= $CTS_SPLIT_GAP} continue
+    } else {
+      continue
+    }
+    set bounds [concat 0 $cuts [llength $ordered]]
+    for {set k 0} {$k < [llength $bounds] - 1} {incr k} {
+      set group [lrange $ordered [lindex $bounds $k] [expr {[lindex $bounds [expr {$k + 1}]] - 1}]]
       set x [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 2}]] / [llength $group]}]
       set pins [lmap g $group {get_pins "[[[lindex $g 0] getInst] getName]/[[[lindex $g 0] getMTerm] getName]"}]
@@ -73,7 +96,7 @@ while {$changed} {
     set changed 1
   }
 }
-say "clock nets split for fanout: $splits buffers"
+say "clock nets split for fanout and span: $splits buffers"
 
 set_propagated_clock [all_clocks]
 detailed_placement
