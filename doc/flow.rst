@@ -105,16 +105,23 @@ buffer between the tree's root and its leaves, so that the root drove up to
 32 leaf buffers against the kit's fanout limit of 8. A second session
 therefore builds a tree under any gate that still drives more sinks than a
 leaf may, and splits the loads of every clock net over 8 by position into
-groups behind ``sg13g2_buf_8`` cells.
+groups behind ``sg13g2_buf_8`` cells. Registers of one tile are sometimes
+placed on both sides of an SRAM, and a leaf wire routed around the SRAM gave
+203 ps of clock slew at the typical corner. A leaf whose sinks leave a gap of
+more than 100 um is therefore cut at that gap, each part behind its own
+``sg13g2_buf_8``.
 
 The ring clock mux is kept off the tree builder. It joins the trunk after
 the tree is built, behind buffers, until the ring domain's mean arrival in
 shift is within 0.1 ns of the pixel domain's.
 
-After global routing, each SRAM clock pin that is not 0.12 ns ahead of its
+After global routing, each SRAM clock pin that is not 0.2 ns ahead of its
 earliest read-data register moves up the tree. Sinks of one net that all
-arrive more than 0.3 ns before the latest sink move behind a buffer fed from
-that net, in up to two rounds.
+arrive more than 0.3 ns (the 0.2 ns window and one 0.1 ns step) before the
+latest sink move behind a buffer fed from that net, in up to six rounds.
+With two rounds and a 0.3 ns window the routed tree of run 6 had 0.821 ns
+of skew at the slow corner, because a step of 0.1 ns a round could not close
+a gap of 0.8 ns.
 
 6. Repair and routing
 =====================
@@ -127,8 +134,12 @@ extraction drops the router's patches and routes read back then fail.
 
 A few long nets into the SRAMs still came out of routing over the SRAM
 pins' slew limit (0.38 ns at the fast corner), and one SRAM output over its
-64 fF load limit. The ``route_eco`` stage reads the extracted wires, upsizes
-the driver of each such net or puts a ``sg13g2_buf_8`` at it, and routes the
+64 fF load limit. Rebuffering also fails on a net whose straight path
+crosses an SRAM (RSZ-0075), which left one net at 4.8 ns of slew in run 6.
+Each repair round after detailed routing therefore first upsizes the driver
+of every net over a limit on the extracted wires, or puts a
+``sg13g2_buf_8`` at it, with the 0.9 ns slew limit applied. The
+``route_eco`` stage does the same after the repair rounds and routes the
 touched nets again, in two rounds.
 
 7. Checks outside the sign-off command

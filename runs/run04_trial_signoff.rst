@@ -69,7 +69,7 @@ left these nets as they were.
 * ``[[allow]]`` lists the ``scan_lockup_*`` latches.
 * The clock stage splits the loads of every clock net over 8 by position,
   behind ``sg13g2_buf_8`` cells, in the same session that builds trees under
-  missed gates. In run 5 this added 36 buffers and left no clock net over 8
+  missed gates. In run 6 this added 36 buffers and left no clock net over 8
   loads.
 * A new ``route_eco`` stage reads the extracted wires after the repair rounds,
   upsizes the driver of each net over a slew, load or fanout limit (or puts a

@@ -15,11 +15,18 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 1      49b7b7e     12        place      32,677       -0.309     -0.407     -0.413                        2,098,586 (51.1%)
 2      bf46827     14        place      37,251       +0.039     0.000      -0.401                        2,224,320 (50.7%)
 3      trial       14        route      40,563       -1.052     -20.134    +0.007    0      0            2,224,320 (53.8%)
+4      trial       14        final      41,118       0.000      0.000      +0.050    0      0            2,224,320 (54.2%)
+5      974036d     14        grt        42,573       -0.585     -22.042    +0.052    0                   2,224,320 (55.1%)
+6      fbd0aa0     14        final      42,704       -0.352     -0.589     +0.019    0      0            2,224,320 (55.1%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
-Hold at placement is before any hold repair, with ideal clocks. Run 3's
-figures are after extraction, and its back-end stages were still in
-development, so it has no commit of its own.
+Hold at placement is before any hold repair, with ideal clocks. Figures
+from run 3 on are after extraction. Runs 3 and 4 used back-end stages still
+in development, so they have no commit of their own. The DRC column of runs
+3 to 6 is the router's marker count. Run 4's database was then judged by the
+whole sign-off run, which found no DRC violation.
+Run 5 was stopped during detailed routing, and its figures are from global
+routing.
 
 The records are:
 
@@ -29,3 +36,8 @@ The records are:
   the choice of P = 14.
 * ``run03_first_route.rst``: a first pass through routing with the back-end
   stages in development (figures after extraction).
+* ``run04_trial_signoff.rst``: the first whole sign-off run, on the trial
+  routed database, and the classes it found.
+* ``run06_first_signoff_build.rst``: the first build of the frozen RTL to
+  GDS with ``make signoff``, run 5 stopped before it, and the clock tree and
+  tile placement misses.
