@@ -10,39 +10,60 @@ key. The six curves live in twelve 256x32 SRAMs, a live and a shadow bank of
 each, loaded over a register ring on its own 25 MHz clock and swapped at a
 start of frame.
 
-![Placement of run 2](runs/place_run2_small.png)
+![Routed layout of run 6](runs/layout_run6.png)
 
-The picture is the placement of run 2 (SRAMs grey, registers coloured by
-unit, other cells light grey).
+The picture is the routed layout of run 6, Metal2 to Metal5 and the SRAM
+outlines (2139.84 by 1069.74 um).
 
 ## Status
 
-The RTL, testbench, reference model, constraints and the flow through
-placement are in place at full size and run in CI. The back-end stages (scan
-stitching, clock tree, routing, finishing) are in development: a first trial
-pass (run 3) routed the block with no overflow and no router marker, but
-missed setup by 1.05 ns after extraction and the skew limit. No whole
-sign-off run has been made, so the block is **not signed off**. The figures
-below come from run 2 (P = 14, see `runs/runs.rst` for its commit) and the
-CI run of the same commit, unless a row says otherwise.
+The RTL is frozen at commit 1a98da4 (P = 14, latency 23 cycles, 38,956
+synthesized cells, 30,902 without ABC's buffers, 521,381 um2 of standard
+cells after scan replacement and 593,862 um2 of SRAM), which gives a
+2139.84 by 1069.74 um die at 50% utilization. The specification's section 7.1
+states the freeze. From then on every RTL change needs a reason from a
+report, a review finding or a failing test.
+
+The block builds from its sources to GDS with `make signoff`, which also
+runs the sign-off command and the project's own checks. Run 6 is the first
+such run. It routed with no overflow and no router marker, and passed every
+sign-off check except slack and clocks. Its DRC check was stopped before it
+gave a verdict, after the rule decks it had run reported no violation. The
+block is therefore **not signed off**, and each miss stands in
+`signoff/pending` with its figure and cause.
+
+Setup misses by 0.352 ns at the slow corner on 4 endpoints in the
+grade_rotation tile, whose product logic was placed below its lower SRAM
+instead of in its channel. The clock tree misses the skew limit at the slow
+corner (0.821 ns against 0.6), and one leaf reaches 203 ps of clock slew
+against sign-off's 150 ps. The sign-off record is written by the release
+run. The tree balance and the leaf cut that answer the clock misses are in
+the flow since run 6, but no finished run has measured them yet.
+
+## Targets
+
+The following table gives each target of the specification with its
+measured figure and the run that measured it.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, slow corner | 6.734 ns | worst slack +0.039 ns at placement, ideal clocks | run 2 |
-| Ring clock, scan shift clock | 40 ns | shift mode +25.25 ns at placement; ring paths constrained | run 2, signoff --early |
+| Pixel clock, slow corner setup | 6.734 ns period, slack at least 0 | -0.352 ns, 4 of 7,732 endpoints | run 6, sign-off slack |
+| Hold, slow and fast corners | slack at least 0 | met in both modes | run 6, sign-off slack |
+| Ring clock and scan shift clock | 40 ns | met in both modes | run 6, sign-off slack |
+| Uncertainty, 5% derates, I/O budgets | as specified | constraints pass `sdc`, `constrained`, `exceptions` | run 6 |
 | Throughput | 1.0 pixel per clock | 1.0 | bench, workload run |
 | Latency, fixed | at most 24 cycles | 23 on every pixel of every run | bench |
-| I/O budgets, uncertainty, derates | as specified | constraints pass `sdc`, `constrained`, `exceptions` | signoff --early |
-| Clock tree insertion delay | at most 3.0 ns | not built in the landed flow | |
-| Clock skew | at most 0.6 ns | not built in the landed flow | |
-| Outline | 2:1, 50% utilization | core 2109.12 x 1054.62 um, 50.7% after placement | run 2 |
-| Pin edges, macro orientation, layers | as specified | pass | scripts/check_floorplan.tcl, run 2 |
-| Static IR drop | at most 3% per rail | not measured on the workload | |
-| Full scan, six balanced chains | six chains | scan flops and clock gates in, chains not stitched | run 2 |
-| Size | about 31,000 cells | 30,635 without ABC buffers (38,570 with them) at synthesis | run 2 |
-| Tile channel density (grading tiles) | at most 60% | 30% to 40% at placement | run 2 |
-| SRAM read path slack | at least 0 | +0.698 ns at placement | run 2 |
-| ECO sum stage slack (grading tiles) | at least 0.7 ns | +0.791 ns at placement | run 2 |
+| Clock insertion delay | at most 3.0 ns | 2.959 ns (slow), 1.915 (typical), 1.336 (fast) | run 6, clock check |
+| Clock skew | at most 0.6 ns | 0.821 ns (slow), 0.565 (typical), 0.430 (fast) | run 6, clock check |
+| Outline | 2:1, 50% starting utilization | die 2139.84 x 1069.74 um, 50.1% at floorplan, 55.1% routed | run 6, layout check |
+| Pin edges, macro orientation, layers | as specified | pass; no TopMetal2 shape | run 6, layout and GDS checks, sign-off routing |
+| Static IR drop | at most 3% per rail | 0.09% (VDD), 0.05% (VSS) from the TopMetal1 pins | run 6, sign-off ir |
+| Full scan, six balanced chains | six chains within one flop | 594 to 595 flops, every chain shifts | run 6, scan shift |
+| Size | about 31,000 cells | 30,902 without ABC buffers (38,956 with them) | frozen RTL, synthesis |
+| Grading channel density | below 60% | 42% to 53% | run 6, layout check |
+| SRAM read path slack | at least 0 | +0.164 ns | run 6, path report |
+| ECO sum stage slack (grading tiles) | at least 0.7 ns | +0.528 ns | run 6, path report |
+| DRC, LVS | no violation | LVS clean; DRC decks clean, check stopped before its verdict | run 6 (DRC clean in run 4) |
 
 Each miss stands in `signoff/pending` with its figure.
 
@@ -55,11 +76,11 @@ Each miss stands in `signoff/pending` with its figure.
 | `model/` | bit-exact reference model, its self-checks and the vector generator |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis, floorplan, grid and placement scripts, settings |
-| `scripts/` | CI driver, floorplan check, layout picture |
+| `flow/` | synthesis, floorplan, grid, placement, scan, clock tree, routing and ECO scripts, settings |
+| `scripts/` | CI and sign-off drivers, the checks beside the sign-off command, pictures |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | block specification, interface specification, design review |
-| `runs/` | runs table, run records and pictures |
+| `doc/` | specification, interface, design review, constraints, integration, flow |
+| `runs/` | runs table, run records, pictures |
 
 ## Tools
 
@@ -75,7 +96,25 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-checks, the vector check, `signoff run --only
-lock,design,bench,mutants`, the four-state reset check, the flow through
-placement with its checks (unconstrained endpoints, unmatched constraints,
-macro legality, supply connection, floorplan targets), and `signoff run
---early` on the placed database, and ends with a pass and fail count.
+lock,design,bench,coverage,mutants`, the four-state reset check, the flow
+through placement with its checks (unconstrained endpoints, unmatched
+constraints, macro legality, supply connection, floorplan targets), and
+`signoff run --early` on the placed database, and ends with a pass and fail
+count.
+
+## Sign-off
+
+    make signoff
+
+builds the block from its sources to GDS and the hand-off views, runs the
+project's own checks with a selftest each (scan shift through every chain,
+four-state reset simulation, clock insertion delay and skew at every corner,
+utilization, outline, pin edges, channel density, no TopMetal2 shape), then
+`signoff run signoff/sarez_scc.toml` in both modes at every corner. It takes
+about two hours (run 6) on eight threads. `make signoff RECORD=1` also writes the figures
+to `runs/signoff.csv`. Each miss stands in `signoff/pending` with its figure.
+
+The block is flat, so there is no flat-timing script. The SDC sets no
+clock-path slew limit, so no script reads the slew on the clock tree. The
+sign-off command's own check holds every clock pin to 150 ps at the typical
+corner.
