@@ -81,7 +81,11 @@ channel and crosses back. The route_eco stage put a buffer at that driver
 and brought the path from -3.75 to -0.35 ns. A further repair round after
 it stopped with RSZ-0074. A fence for each tile's logic in its channel, for
 all its cells or for its registers alone, made global placement diverge
-(GPL-0305) in a trial on this run's grid database.
+(GPL-0305) in a trial on this run's grid database. A trial placement without
+routability-driven inflation put the same registers outside the channel (0 of
+grade_rotation's 136 stage-7 and stage-8 registers inside it), so the
+inflation is not the cause. The placer's wire model runs straight across the
+SRAM, where the router has to go around it.
 
 The skew miss comes from the trim after global routing: two rounds of
 0.1 ns could not bring the registers beside the clock pin (1.997 ns at the
