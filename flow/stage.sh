@@ -11,8 +11,9 @@ mkdir -p "$dir"
 for f in $inputs; do
   if [ ! -f "$f" ]; then echo "[stage] $name: missing input $f (run the stage before)" >&2; exit 2; fi
 done
+# Paths inside the checkout count from its root, so that another checkout of the same files agrees
 key=$( {
-  for f in $inputs; do printf '%s ' "$f"; sha256sum < "$f"; done
+  for f in $inputs; do printf '%s ' "${f#"$PWD"/}"; sha256sum < "$f"; done
   printf 'settings %s\n' "$settings"
   openroad -version 2>/dev/null | head -1
   yosys -V 2>/dev/null | head -1
