@@ -190,7 +190,7 @@ sources to the GDS and the hand-off views, runs each check of section 7
 with its selftest, and then ``signoff run signoff/sarez_scc.toml`` in full,
 in both modes and at every corner. A step that fails while its name is a
 key of ``signoff/pending`` counts as open. ``RECORD=1`` writes the run's
-figures to ``runs/signoff.csv``. A run takes about two hours on eight
+figures to ``runs/signoff.csv``. Run 7 took about 100 minutes on eight
 threads.
 
 9. Hand-off views

@@ -44,7 +44,9 @@ The block's VDD and VSS pins are the TopMetal1 straps, which run vertically
 over the whole block. TopMetal2 is left free for the chip. The SRAM array
 supply joins VDD inside the block. The static IR drop inside the block must
 stay within the specification's 3% per rail, which is shared with the chip's
-own grid.
+own grid. With ideal supplies on every TopMetal1 pin shape, the block's own
+drop at the workload's power was 0.08% on VDD and 0.05% on VSS in run 7, so
+almost all of the budget is left to the chip's grid down to those pins.
 
 4. Test
 =======

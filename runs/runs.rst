@@ -18,12 +18,13 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 4      trial       14        final      41,118       0.000      0.000      +0.050    0      0            2,224,320 (54.2%)
 5      974036d     14        grt        42,573       -0.585     -22.042    +0.052    0                   2,224,320 (55.1%)
 6      fbd0aa0     14        final      42,704       -0.352     -0.589     +0.019    0      0            2,224,320 (55.1%)
+7      8a0fb4c     14        final      42,788       -0.105     -0.181     +0.050    0      0            2,224,320 (55.3%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
 from run 3 on are after extraction. Runs 3 and 4 used back-end stages still
 in development, so they have no commit of their own. The DRC column of runs
-3 to 6 is the router's marker count. Run 4's database was then judged by the
+3 to 7 is the router's marker count. Run 4's database was then judged by the
 whole sign-off run, which found no DRC violation.
 Run 5 was stopped during detailed routing, and its figures are from global
 routing.
@@ -41,3 +42,5 @@ The records are:
 * ``run06_first_signoff_build.rst``: the first build of the frozen RTL to
   GDS with ``make signoff``, run 5 stopped before it, and the clock tree and
   tile placement misses.
+* ``run07_signoff.rst``: ``make signoff`` from a clean checkout, with the
+  sign-off verdict, the clock tree misses and the next steps.

@@ -10,9 +10,9 @@ key. The six curves live in twelve 256x32 SRAMs, a live and a shadow bank of
 each, loaded over a register ring on its own 25 MHz clock and swapped at a
 start of frame.
 
-![Routed layout of run 6](runs/layout_run6.png)
+![Routed layout of run 7](runs/layout_run7.png)
 
-The picture is the routed layout of run 6, Metal2 to Metal5 and the SRAM
+The picture is the routed layout of run 7, Metal2 to Metal5 and the SRAM
 outlines (2139.84 by 1069.74 um).
 
 ## Status
@@ -25,20 +25,22 @@ states the freeze. From then on every RTL change needs a reason from a
 report, a review finding or a failing test.
 
 The block builds from its sources to GDS with `make signoff`, which also
-runs the sign-off command and the project's own checks. Run 6 is the first
-such run. It routed with no overflow and no router marker, and passed every
-sign-off check except slack and clocks. Its DRC check was stopped before it
-gave a verdict, after the rule decks it had run reported no violation. The
-block is therefore **not signed off**, and each miss stands in
-`signoff/pending` with its figure and cause.
+runs the sign-off command and the project's own checks. Run 7 is the first
+such run from a clean checkout to finish. It routed with no overflow and no
+router marker, and passed every sign-off check except slack, clocks,
+electrical and record. DRC found no violation, with the density rules
+left out by the command. The block is therefore **not signed off**, and
+each miss stands in `signoff/pending` with its figure and cause.
 
-Setup misses by 0.352 ns at the slow corner on 4 endpoints in the
-grade_rotation tile, whose product logic was placed below its lower SRAM
-instead of in its channel. The clock tree misses the skew limit at the slow
-corner (0.821 ns against 0.6), and one leaf reaches 203 ps of clock slew
-against sign-off's 150 ps. The sign-off record is written by the release
-run. The tree balance and the leaf cut that answer the clock misses are in
-the flow since run 6, but no finished run has measured them yet.
+Setup misses by 0.105 ns at the slow corner on 4 endpoints in the
+grade_hue_gain tile, whose product logic was placed below its lower SRAM
+instead of in its channel, and one shift-mode hold path misses by 15 ps. The
+clock tree misses its insertion delay and skew limits at the slow corner
+(3.169 and 0.959 ns against 3.0 and 0.6), because it is balanced on
+global-route estimates that the routed tree exceeds by 0.9 ns. Seven clock
+pins reach 236 ps of slew against sign-off's 150, and one register drives 9
+loads against 8. The sign-off record is written by the release run. The
+causes and next steps are in `runs/run07_signoff.rst`.
 
 ## Targets
 
@@ -47,23 +49,23 @@ measured figure and the run that measured it.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, slow corner setup | 6.734 ns period, slack at least 0 | -0.352 ns, 4 of 7,732 endpoints | run 6, sign-off slack |
-| Hold, slow and fast corners | slack at least 0 | met in both modes | run 6, sign-off slack |
-| Ring clock and scan shift clock | 40 ns | met in both modes | run 6, sign-off slack |
-| Uncertainty, 5% derates, I/O budgets | as specified | constraints pass `sdc`, `constrained`, `exceptions` | run 6 |
+| Pixel clock, slow corner setup | 6.734 ns period, slack at least 0 | -0.105 ns, 4 of 7,731 endpoints | run 7, sign-off slack |
+| Hold, slow and fast corners | slack at least 0 | met in func; -0.015 ns on 1 shift path at the fast corner | run 7, sign-off slack |
+| Ring clock and scan shift clock | 40 ns | setup met in both modes | run 7, sign-off slack |
+| Uncertainty, 5% derates, I/O budgets | as specified | constraints pass `sdc`, `constrained`, `exceptions` | run 7 |
 | Throughput | 1.0 pixel per clock | 1.0 | bench, workload run |
 | Latency, fixed | at most 24 cycles | 23 on every pixel of every run | bench |
-| Clock insertion delay | at most 3.0 ns | 2.959 ns (slow), 1.915 (typical), 1.336 (fast) | run 6, clock check |
-| Clock skew | at most 0.6 ns | 0.821 ns (slow), 0.565 (typical), 0.430 (fast) | run 6, clock check |
-| Outline | 2:1, 50% starting utilization | die 2139.84 x 1069.74 um, 50.1% at floorplan, 55.1% routed | run 6, layout check |
-| Pin edges, macro orientation, layers | as specified | pass; no TopMetal2 shape | run 6, layout and GDS checks, sign-off routing |
-| Static IR drop | at most 3% per rail | 0.09% (VDD), 0.05% (VSS) from the TopMetal1 pins | run 6, sign-off ir |
-| Full scan, six balanced chains | six chains within one flop | 594 to 595 flops, every chain shifts | run 6, scan shift |
+| Clock insertion delay | at most 3.0 ns | 3.169 ns (slow), 2.108 (typical), 1.531 (fast) | run 7, clock check |
+| Clock skew | at most 0.6 ns | 0.959 ns (slow), 0.687 (typical), 0.533 (fast) | run 7, clock check |
+| Outline | 2:1, 50% starting utilization | die 2139.84 x 1069.74 um, 50.1% at floorplan, 55.3% routed | run 7, layout check |
+| Pin edges, macro orientation, layers | as specified | pass; no TopMetal2 shape | run 7, layout and GDS checks, sign-off routing |
+| Static IR drop | at most 3% per rail | 0.08% (VDD), 0.05% (VSS) from the TopMetal1 pins | run 7, sign-off ir |
+| Full scan, six balanced chains | six chains within one flop | 594 to 595 flops, every chain shifts | run 7, scan shift |
 | Size | about 31,000 cells | 30,902 without ABC buffers (38,956 with them) | frozen RTL, synthesis |
-| Grading channel density | below 60% | 42% to 53% | run 6, layout check |
-| SRAM read path slack | at least 0 | +0.164 ns | run 6, path report |
-| ECO sum stage slack (grading tiles) | at least 0.7 ns | +0.528 ns | run 6, path report |
-| DRC, LVS | no violation | LVS clean; DRC decks clean, check stopped before its verdict | run 6 (DRC clean in run 4) |
+| Grading channel density | below 60% | 41% to 54% | run 7, layout check |
+| SRAM read path slack | at least 0 | +0.305 ns | run 7, path report |
+| ECO sum stage slack (grading tiles) | at least 0.7 ns | +0.483 ns | run 7, path report |
+| DRC, LVS | no violation | LVS clean; DRC no violation (density rules not checked) | run 7 |
 
 Each miss stands in `signoff/pending` with its figure.
 
@@ -111,7 +113,7 @@ project's own checks with a selftest each (scan shift through every chain,
 four-state reset simulation, clock insertion delay and skew at every corner,
 utilization, outline, pin edges, channel density, no TopMetal2 shape), then
 `signoff run signoff/sarez_scc.toml` in both modes at every corner. It takes
-about two hours (run 6) on eight threads. `make signoff RECORD=1` also writes the figures
+about 100 minutes on eight threads (run 7). `make signoff RECORD=1` also writes the figures
 to `runs/signoff.csv`. Each miss stands in `signoff/pending` with its figure.
 
 The block is flat, so there is no flat-timing script. The SDC sets no
