@@ -9,7 +9,8 @@ sign-off run in both modes at every corner. It differs from run 6 in the
 tree balance (six trim rounds, a 0.2 ns window, SRAM clock pins 0.2 ns
 ahead), the leaf cut at SRAMs and the strengthening of slow nets before each
 repair round. A trial of sizing and pin swaps after the route_eco stage, on a
-copy of this run (run 8, stopped), gave -0.108 ns, no better than without.
+copy of this run, stopped after its first round, gave -0.108 ns, no better
+than without.
 
 1. Figures
 ==========
@@ -117,3 +118,28 @@ None of these was run here.
   this needs a wider channel or a placement that sees the SRAM as a wire
   blockage (a fence made global placement diverge).
 * Repeat the shift-mode hold repair after detailed routing.
+
+4. Run 8 (trial, not kept)
+==========================
+
+Run 8 tried the first, second and fifth of these steps together on a side
+branch of commit e384e21, from an empty build folder: trim buffers at the
+centre of their sinks, a fanout limit of 8 in every repair session, a shift
+hold margin of 0.1 ns at global route, and the trim settings of run 6 (two
+rounds, 0.3 ns window, SRAM pins 0.12 ns ahead). The sign-off verdict was
+again FAIL with 26 checks passed. The shift hold miss was gone, but setup
+was -0.171 ns on 10 endpoints in the same tile, 4 clock pins reached 179 ps
+of slew, the same register still drove 9 loads (its ninth is a scan input,
+which the repair left alone), and the clock check found 0.985 ns of skew and
+3.045 ns of insertion delay at the slow corner on the final layout. None
+of its changes is in the flow.
+
+=====  ===========  ==========  ==========  ==========  ===============  =========
+Run    Setup (ns)   Hold (ns)   Skew (ns)   Insertion   Clock slew (ps)  Fanout
+=====  ===========  ==========  ==========  ==========  ===============  =========
+7      -0.105       -0.015      0.959       3.169       236              9
+8      -0.171       met         0.985       3.045       179              9
+=====  ===========  ==========  ==========  ==========  ===============  =========
+
+The table gives sign-off's worst setup and hold, and the clock check's skew
+and insertion delay at the slow corner.

@@ -19,15 +19,15 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 5      974036d     14        grt        42,573       -0.585     -22.042    +0.052    0                   2,224,320 (55.1%)
 6      fbd0aa0     14        final      42,704       -0.352     -0.589     +0.019    0      0            2,224,320 (55.1%)
 7      8a0fb4c     14        final      42,788       -0.105     -0.181     +0.050    0      0            2,224,320 (55.3%)
+8      trial       14        final      42,975       -0.171     -0.739     +0.050    0      0            2,224,320 (55.4%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
 from run 3 on are after extraction. Runs 3 and 4 used back-end stages still
-in development, so they have no commit of their own. The DRC column of runs
-3 to 7 is the router's marker count. Run 4's database was then judged by the
-whole sign-off run, which found no DRC violation.
-Run 5 was stopped during detailed routing, and its figures are from global
-routing.
+in development, and run 8 a side branch, so they have no commit of their
+own. The DRC column of runs 3 to 8 is the router's marker count. The whole
+sign-off runs of runs 4, 7 and 8 found no DRC violation. Run 5 was stopped
+during detailed routing, and its figures are from global routing.
 
 The records are:
 
@@ -43,4 +43,5 @@ The records are:
   GDS with ``make signoff``, run 5 stopped before it, and the clock tree and
   tile placement misses.
 * ``run07_signoff.rst``: ``make signoff`` from a clean checkout, with the
-  sign-off verdict, the clock tree misses and the next steps.
+  sign-off verdict, the clock tree misses and the next steps, and the trial
+  run 8, whose changes were not kept.
