@@ -23,17 +23,23 @@ proc release_cells {cells} {
   foreach inst $cells { $inst setPlacementStatus PLACED }
 }
 
-# The incremental router breaks the kept wires of the upper tree, routed under its wide-wire rule, and
-# cannot reconnect them (DRT-0206, in the first build of the designed tree), and routing them afresh under
-# the rule congests their guides (DRT-0352). The first repair after routing therefore takes the rule off
-# those nets and routes them afresh at the layers' own width.
+# Nets under the tree's wide-wire rule, in the repairs after routing (CTS_NDR_AFTER_ROUTE):
+#   release  the rule is taken off and the nets are routed afresh at the layers' own width;
+#   reroute  the rule stays and the nets are routed afresh under it;
+#   keep     the rule and the wires stay, and only nets that the repair touches are routed again.
+# Returns the nets to route afresh. Set here, not in flow/config.tcl, as only these stages read it.
+set CTS_NDR_AFTER_ROUTE release
 proc release_rules {} {
-  set released {}
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    lappend released [$net getName]
+    if {$::CTS_NDR_AFTER_ROUTE eq "release"} { $net setNonDefaultRule NULL }
+    lappend nets [$net getName]
   }
-  say "nets released from their wide-wire rule: [llength $released]"
-  return $released
+  say "nets under the wide-wire rule: [llength $nets], after routing: $::CTS_NDR_AFTER_ROUTE"
+  switch -- $::CTS_NDR_AFTER_ROUTE {
+    release - reroute { return $nets }
+    keep { return {} }
+    default { error "CTS_NDR_AFTER_ROUTE must be release, reroute or keep, not $::CTS_NDR_AFTER_ROUTE" }
+  }
 }

@@ -77,6 +77,12 @@ set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # ---- timing -------------------------------------------------------------------------------------
 set FLOW_MODE           func      ;# the SDC that the flow optimises against (see doc/constraints.rst)
 set FLOW_SCAN_EN_FREE   1         ;# leave scan_en free in the flow (shift paths get timed and repaired)
+# ECO provision (specification, ECO provision): the final sum stage of the three grading tiles keeps at least
+# 0.7 ns of setup slack in the base revision. The flow times those registers with a larger setup uncertainty
+# (the SDC's 0.2 ns, plus the 0.7 ns, plus 0.05 ns of repair margin), so that every repair works to that
+# slack; sign-off and the hand-off SDC keep the SDC's own uncertainty.
+set ECO_SUM_CLOCK_PINS  {u_grade_rotation.value*/CLK u_grade_hue_gain.value*/CLK u_grade_luma_gain.value*/CLK}
+set ECO_SUM_UNCERTAINTY 0.95      ;# ns, setup, func mode only
 set SIGNOFF_MODES       {func shift}
 set REPORT_CORNER       slow
 

@@ -10,7 +10,7 @@ read_db $::env(ECO_BASE_DB)
 load_libs {slow fast}
 apply_rc
 apply_dont_use
-read_flow_sdc {clock_tree_built 1}
+read_signoff_sdc {clock_tree_built 1}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
 foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
@@ -401,49 +401,16 @@ detailed_route {*}$route_args
 
 # ---- antennas -------------------------------------------------------------------------------------------------
 # repair_antennas crashed on this database (in its diode placement), in this session and in a fresh one,
-# so a diode goes beside each gate pin over the ratio and its net is routed again like the patch.
-proc antenna_violations {report} {
-  set found [dict create]
-  set fh [open $report]
-  foreach line [split [read $fh] \n] {
-    regexp {^Net:\s+(\S+)} $line -> net
-    regexp {^\s+Pin:\s+(\S+)} $line -> pin
-    if {[string match *VIOLATED* $line]} { dict set found $pin $net }
-  }
-  close $fh
-  return $found
-}
-
+# so a diode goes beside each gate pin over the ratio and its net is routed again like the patch
+# (place_antenna_diodes in flow/lib.tcl, shared with the stages after routing).
 set diodes {}
 for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   if {![check_antennas -report_file $out/antennas_$round.rpt]} break
-  set violations [antenna_violations $out/antennas_$round.rpt]
-  global_route -start_incremental
-  set fresh {}
-  dict for {pin net} $violations {
-    set slash [string last / $pin]
-    set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set diode [add_cell $ANTENNA_DIODE eco_antenna_[llength $diodes]]
-    lassign [$gate getLocation] x y
-    place_at $diode [um $x] [um $y]
-    [$diode findITerm A] connect [$block findNet $net]
-    lappend diodes $diode
-    lappend fresh $diode
-  }
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $fresh} { $inst setPlacementStatus LOCKED; lappend held $inst }
-  }
-  detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  global_connect
-  foreach net [lsort -unique [dict values $violations]] {
-    set wire [[$block findNet $net] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    lappend touched $net
-  }
-  say "antenna round $round: [dict size $violations] pins, diodes beside them"
-  global_route -end_incremental -allow_congestion
+  set fresh [place_antenna_diodes $out/antennas_$round.rpt eco_antenna]
+  lappend added {*}$fresh
+  lappend diodes {*}$fresh
+  foreach diode $fresh { lappend touched [[[$diode findITerm A] getNet] getName] }
+  say "antenna round $round: [llength $fresh] diodes"
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $out/antennas.rpt]

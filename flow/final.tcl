@@ -18,7 +18,7 @@ check_placement -verbose
 write_db $out/$DESIGN.odb
 write_def $out/$DESIGN.def
 write_verilog -remove_cells $FILL_CELLS $out/$DESIGN.v
-read_flow_sdc {clock_tree_built 1}
+read_signoff_sdc {clock_tree_built 1}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out/$DESIGN.sdc
 

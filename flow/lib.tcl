@@ -71,8 +71,26 @@ proc read_sdc_strict {file {vars {}}} {
 }
 
 # The SDC of the flow: the mode in FLOW_MODE, scan_en left free when FLOW_SCAN_EN_FREE.
+# In func mode the grading tiles' sum registers get the ECO provision's setup uncertainty (flow/config.tcl).
 proc read_flow_sdc {{extra {}}} {
+  read_signoff_sdc $extra
+  if {$::FLOW_MODE eq "func"} { apply_eco_provision }
+}
+
+# The same SDC without the provision: the final stage's written SDC and reports, and the ECO stage.
+proc read_signoff_sdc {{extra {}}} {
   read_sdc_strict $::SDC($::FLOW_MODE) [concat [list flow_scan_en_free $::FLOW_SCAN_EN_FREE] $extra]
+}
+
+proc apply_eco_provision {} {
+  set pins {}
+  foreach pattern $::ECO_SUM_CLOCK_PINS {
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] == 0} { error "ECO provision: no register clock pin matches $pattern" }
+    lappend pins {*}$found
+  }
+  set_clock_uncertainty -setup $::ECO_SUM_UNCERTAINTY $pins
+  say "ECO provision: setup uncertainty $::ECO_SUM_UNCERTAINTY ns on [llength $pins] sum-stage register clock pins"
 }
 
 # ---- geometry queries ----------------------------------------------------------------------------
@@ -361,13 +379,72 @@ proc net_terminals {} {
   return $found
 }
 
-# Detailed route, then antenna repair and routing again while the checker finds any; returns the
+# The gate pins over the antenna ratio in a check_antennas report, each with its net. A report that
+# the checker counted violations in but that names no violated pin is an error, not an empty list.
+proc antenna_violations {report} {
+  set found [dict create]
+  set fh [open $report]
+  set net ""
+  set pin ""
+  foreach line [split [read $fh] \n] {
+    regexp {^Net:\s+(\S+)} $line -> net
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    if {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} { error "antenna report $report: violation before any net and pin" }
+      dict set found $pin $net
+    }
+  }
+  close $fh
+  if {![dict size $found]} { error "antenna report $report names no violated pin" }
+  return $found
+}
+
+# An antenna diode beside each gate pin in the report, the other cells LOCKED while the new ones are
+# legalised, and the violated nets routed again through the incremental global route. repair_antennas
+# is not used after detailed routing: its own global route of the diode nets leaves guides marked
+# congested, which the detailed router then refuses (DRT-0352, runs 14 and 15). Returns the diodes,
+# named PREFIX_N.
+proc place_antenna_diodes {report {prefix antenna_diode}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::ANTENNA_DIODE]
+  set violations [antenna_violations $report]
+  global_route -start_incremental
+  set fresh {}
+  set index 0
+  dict for {pin net} $violations {
+    set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net_obj [$block findNet $net]
+    if {$gate eq "NULL" || $net_obj eq "NULL"} { error "antenna report $report: $pin on $net not in the design" }
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set diode [odb::dbInst_create $block $master ${prefix}_$index]
+    lassign [$gate getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net_obj
+    lappend fresh $diode
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $fresh} { $inst setPlacementStatus LOCKED; lappend held $inst }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  global_connect
+  foreach net [lsort -unique [dict values $violations]] {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  say "antenna diodes placed: [llength $fresh] on [llength [lsort -unique [dict values $violations]]] nets"
+  global_route -end_incremental -allow_congestion
+  return $fresh
+}
+
+# Detailed route, then antenna diodes and routing again while the checker finds any; returns the
 # router's markers.
 proc route_clean {route_args out} {
   detailed_route {*}$route_args
   for {set round 1} {$round <= $::ANTENNA_ROUNDS && [check_antennas -report_file $out/antennas_$round.rpt]} {incr round} {
-    if {![repair_antennas $::ANTENNA_DIODE -ratio_margin $::ANTENNA_MARGIN]} break
-    global_connect
+    lappend ::antenna_diodes {*}[place_antenna_diodes $out/antennas_$round.rpt]
     detailed_route {*}$route_args
   }
   set antennas [check_antennas -report_file $out/antennas.rpt]

@@ -11,11 +11,11 @@ apply_rc
 
 # Extracted wires and the built tree where the stage has them, placement estimates before
 if {[file exists $out/slow.spef] && [file exists $out/fast.spef]} {
-  read_flow_sdc {clock_tree_built 1}
+  read_signoff_sdc {clock_tree_built 1}
   set_propagated_clock [all_clocks]
   read_extracted {slow fast} $out
 } else {
-  read_flow_sdc
+  read_signoff_sdc
   estimate_parasitics -placement
 }
 
