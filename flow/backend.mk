@@ -22,7 +22,7 @@ RCX_RULES      := $(PLATFORM)/IHP_rcx_patterns.rules
 .PHONY: scan cts cts-repair grt route clock-balance route-repair route-eco final gds backend backend-summary clock-check \
         clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest backend-checks signoff \
         views pin-table views-check views-check-selftest abstract-trial \
-        abstract-trial-selftest clean-backend
+        abstract-trial-selftest provision-check provision-check-selftest clean-backend
 
 # ---- stages ---------------------------------------------------------------------------------------
 scan: place
@@ -124,6 +124,28 @@ gds-check: final
 gds-check-selftest: final
 	@if klayout -zz -r scripts/check_gds_layers.py -rd gds=$(FINAL_GDS) -rd selftest=1; then \
 	  echo "GDS check passed a TopMetal2 shape"; exit 1; else echo "GDS check fails on a TopMetal2 shape: good"; fi
+
+# ECO provision of the grading tiles on the final database; the selftest damages copies of its report.
+PROVISION_REPORT := $(BUILD)/final/path_groups.txt
+provision-check: final
+	@REPORT_STAGE=final $(OR) flow/report_paths.tcl > $(BUILD)/final/path_report.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/final/path_report.log; exit 1; }
+	python3 scripts/check_provision.py $(PROVISION_REPORT)
+
+provision-check-selftest:
+	@test -f $(PROVISION_REPORT) || { echo "no $(PROVISION_REPORT): run make provision-check first"; exit 1; }
+	@mkdir -p $(BUILD)/provision_selftest
+	@cd $(BUILD)/provision_selftest && \
+	  awk '$$1 == "grading_tile_sum" { $$2 = "0.650" } { print }' $(abspath $(PROVISION_REPORT)) > slack.txt && \
+	  awk '$$1 == "grade_hue_gain" && NF == 4 && $$4 ~ /\./ { $$4 = "0.612" } { print }' $(abspath $(PROVISION_REPORT)) > density.txt && \
+	  awk '$$1 == "grade_luma_gain" && NF == 4 && $$4 !~ /\./ { $$3 = "0" } { print }' $(abspath $(PROVISION_REPORT)) > leaves.txt && \
+	  awk '/^tile .*leaf_nets/ { exit } { print }' $(abspath $(PROVISION_REPORT)) > section.txt && \
+	  for damaged in slack density leaves section; do \
+	    if python3 $(CURDIR)/scripts/check_provision.py $$damaged.txt > $$damaged.log 2>&1; then \
+	      echo "check_provision accepted the damaged report $$damaged.txt"; exit 1; fi; \
+	    echo "$$damaged: $$(tail -n 1 $$damaged.log)"; \
+	  done
+	@echo "check_provision rejects every damaged report: good"
 
 backend-checks: clock-check clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest \
                 views-check views-check-selftest abstract-trial abstract-trial-selftest

@@ -105,6 +105,36 @@ foreach curve [concat $TILES_NORTH $TILES_SOUTH] {
   }
   puts $fh [format "%-16s %12.0f %12.0f %8.3f" $curve $channel $used [expr {$used / $channel}]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock leaf headroom of the grading tiles
+# ----------------------------------------------------------------------------
+# A leaf is a clock net that reaches a register clock pin; its room is the fanout limit less its loads.
+puts $fh ""
+puts $fh [format "%-16s %10s %12s %10s" tile leaf_nets with_room free_sinks]
+foreach tile {grade_rotation grade_hue_gain grade_luma_gain} {
+  set leaves 0
+  set roomy 0
+  set free 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    set in_tile 0
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} continue
+      incr loads
+      set inst [$it getInst]
+      if {[[$inst getMaster] isSequential] && [string match u_${tile}.* [$inst getName]]} { set in_tile 1 }
+    }
+    if {!$in_tile} continue
+    incr leaves
+    if {$loads < $CTS_LEAF_LIMIT} {
+      incr roomy
+      incr free [expr {$CTS_LEAF_LIMIT - $loads}]
+    }
+  }
+  puts $fh [format "%-16s %10d %12d %10d" $tile $leaves $roomy $free]
+}
 close $fh
 
 set fh [open $out/path_groups.txt r]

@@ -82,6 +82,8 @@ step hand_off_views                  make --no-print-directory views-check
 step hand_off_views_fail_on_bad_input make --no-print-directory views-check-selftest
 step abstract_trial                  make --no-print-directory abstract-trial
 step abstract_trial_fails_on_bad_input make --no-print-directory abstract-trial-selftest
+step eco_provision                   make --no-print-directory provision-check
+step eco_provision_fails_on_bad_input make --no-print-directory provision-check-selftest
 
 # Sign-off command, base revision
 signoff_command signoff signoff/sarez_scc.toml
