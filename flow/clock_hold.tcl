@@ -28,7 +28,7 @@ proc release_cells {cells} {
 #   reroute  the rule stays and the nets are routed afresh under it;
 #   keep     the rule and the wires stay, and only nets that the repair touches are routed again.
 # Returns the nets to route afresh. Set here, not in flow/config.tcl, as only these stages read it.
-set CTS_NDR_AFTER_ROUTE release
+set CTS_NDR_AFTER_ROUTE reroute
 proc release_rules {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
