@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_hold.tcl : clock cells held through legalisation
+# clock_hold.tcl : shared steps of the repairs after routing
 # ============================================================================
 # Every cell on a clock net (tree buffers, clock gates, antenna diodes) is LOCKED while the repairs after
 # routing legalise, so that few clock nets are routed again there.
@@ -42,4 +42,12 @@ proc release_rules {} {
     keep { return {} }
     default { error "CTS_NDR_AFTER_ROUTE must be release, reroute or keep, not $::CTS_NDR_AFTER_ROUTE" }
   }
+}
+
+# Placement estimates first, then the extraction over them, so that the nets a repair creates or changes
+# are estimated again. Without an estimate the resizer falls back to wire-load models (EST-0027) and sized
+# a scan-enable buffer for 0.2 pF of wire as sg13g2_buf_1.
+proc read_extracted_for_repair {corners dir} {
+  estimate_parasitics -placement
+  read_extracted $corners $dir
 }

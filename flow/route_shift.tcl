@@ -18,7 +18,7 @@ read_sdc_strict $SDC(shift) {clock_tree_built 1}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
 foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
-read_extracted {slow fast} $out
+read_extracted_for_repair {slow fast} $out
 report_stage_timing shift_before $out/shift
 
 # ---- hold repair, both corners ---------------------------------------------------------------------------
