@@ -37,7 +37,7 @@ cts_repair    flow/cts_repair.tcl      budgets from the mean arrival, setup and 
                                        repair at both corners
 grt           flow/grt.tcl             SRAM antenna diodes, global route, clock balance,
                                        repair
-route         flow/route.tcl           detailed route, antenna repair
+route         flow/route.tcl           detailed route, antenna diodes
 clock         flow/clock_balance.tcl   missing stages and buffer sizes on extracted wires,
 balance                                touched nets routed again
 route_repair  flow/route_repair.tcl    two rounds of repair on wires extracted by
@@ -155,6 +155,21 @@ of every net over a limit on the extracted wires, or puts a
 ``route_eco`` stage does the same after the repair rounds and routes the
 touched nets again, in two rounds.
 
+These repair sessions make placement estimates before they read the
+extraction over them. A net that a repair creates or changes then gets an
+estimate again, where it would otherwise be judged by wire-load models
+(EST-0027) and driven by the smallest buffer. The upper clock tree's nets are
+routed afresh under their wide-wire rule in every round, since the router
+breaks kept wide wires (DRT-0206).
+
+Antenna violations after detailed routing are repaired by the flow's own
+routine in ``flow/lib.tcl``: a ``sg13g2_antennanp`` beside each gate pin that
+``check_antennas`` reports, legalized with every other cell LOCKED, and the
+net routed again through the incremental global route, for at most three
+rounds. ``repair_antennas`` routes its diode nets globally on its own and
+leaves their guides marked congested, which the detailed router refuses
+(DRT-0352). It still runs at global route, before any detailed route.
+
 7. Checks outside the sign-off command
 ======================================
 
@@ -183,6 +198,9 @@ abstract-trial          the abstract in a small chip:    a TopMetal2 obstruction
                         TopVia2 on every supply strap,   block
                         seven wires routed to its pins
 xcheck                  no unknown output after reset    resets held off
+provision-check         ECO provision: sum-stage slack,  slack, density, leaf room and a section
+                        grading channel density and      damaged in copies of the report
+                        clock leaf room, final database
 ======================  ===============================  =========================================
 
 ``make clock-check`` measures every ``pix_clk`` sink, SRAM clock pins
@@ -286,10 +304,8 @@ no longer drives any cell input or port is removed, with the antenna diodes
 of its net, back through its fan-in. The wires of every net whose pins
 changed or moved are destroyed, and only those nets are routed again, by
 ``global_route -start_incremental`` and ``-end_incremental`` around the
-edits and ``detailed_route``. ``repair_antennas`` crashed on this database,
-in the ECO session and in a fresh one, so a ``sg13g2_antennanp`` is placed
-beside each gate pin that ``check_antennas`` reports, and its net is routed
-again in a further incremental round, at most three times. Note that
+edits and ``detailed_route``. Antenna violations get the diodes of section 6, named
+``eco_antenna_N``. Note that
 ``detailed_route`` also reroutes some untouched neighbours where it meets a
 violation, so ``nets_rerouted`` of the sign-off run exceeds the touched
 nets.

@@ -613,10 +613,10 @@ The base revision aims at 2.8 ns of insertion delay and 0.5 ns of skew at the
 slow corner, 0.2 ns and 0.1 ns inside the limits. The ECO hangs its new flops
 on existing leaves, which slows those leaves by their added load, and the tree
 is then frozen, so the ECO revision can meet the limits only with that margin
-kept in the base. The wide-wire rule holds while the upper tree is routed and
-balanced. The repairs after routing take it off those nets and leave their
-wires as routed, because the incremental router cannot keep or reroute them
-under the rule.
+kept in the base. The wide-wire rule holds on the upper tree's nets
+throughout. Each repair after routing routes those nets afresh under the
+rule, because the incremental router breaks their kept wide wires and cannot
+reconnect them.
 
 The tree's own clock slew target is 200 ps at the slow corner. The clock
 buffers' output transitions are 1.53 to 1.64 times slower at the slow corner
@@ -649,7 +649,14 @@ revision keeps at least 0.7 ns of slack on their final sum stage, keeps those
 channels under 60% placement density and leaves leaf fanout headroom there,
 so the change fits without touching macros, pins, grid, clock tree or
 latency. The density is the area of every standard cell in the channel over
-the area of the channel's rows, on the routed layout.
+the area of the channel's rows, on the routed layout. Headroom means at least
+one clock leaf in each of those tiles with fewer than 8 sinks.
+
+The flow times the sum-stage registers with 0.95 ns of setup uncertainty in
+place of the SDC's 0.2 ns (the 0.7 ns plus 0.05 ns of repair margin), so that
+every repair works to that slack. Sign-off and the hand-off SDC keep the
+SDC's own uncertainty. ``make provision-check`` measures the three figures on
+the final database.
 
 10.1 ECO change
 ---------------
