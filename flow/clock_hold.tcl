@@ -51,3 +51,8 @@ proc read_extracted_for_repair {corners dir} {
   estimate_parasitics -placement
   read_extracted $corners $dir
 }
+
+# Global-route capacity reduction while the repairs route their nets again, none. The reduction of the
+# full global route made the incremental route detour touched nets around its own overflow: one net from
+# the table port to the ring node went about 700 um round, at 0.144 pF and -0.750 ns (run 16, first try).
+set REPAIR_GRT_ADJUSTMENTS {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}

@@ -17,7 +17,7 @@ read_flow_sdc {clock_tree_built 1}
 set_max_transition $REPAIR_MAX_SLEW [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
-foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
+foreach {layer adjustment} $REPAIR_GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
 # Extracted in a session of its own (flow/extract.tcl), as extraction drops the router's patches.
 read_extracted_for_repair {slow fast} $out
 report_stage_timing route_extracted $out

@@ -17,7 +17,7 @@ set released [release_rules]
 read_sdc_strict $SDC(shift) {clock_tree_built 1}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
-foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
+foreach {layer adjustment} $REPAIR_GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
 read_extracted_for_repair {slow fast} $out
 report_stage_timing shift_before $out/shift
 
