@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl : slew and load fixes on the routed database
+# route_eco.tcl : last slew, load and setup fixes after routing
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_hold.tcl]
@@ -31,6 +31,12 @@ set block [ord::get_db_block]
 set before [net_terminals]
 global_route -start_incremental
 strengthen_nets $violators eco_buffer
+
+# ---- setup misses left by the shift session's hold buffers or the last routing ----------------------------
+# Only endpoints under this small margin are touched, since the repair rounds left every path near zero.
+set ECO_SETUP_MARGIN 0.01
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
+repair_timing -hold -hold_margin 0.0 -match_cell_footprint
 set held [hold_clock_cells]
 detailed_placement
 release_cells $held
