@@ -43,8 +43,8 @@ balance                                touched nets routed again
 route_repair  flow/route_repair.tcl    two rounds of repair on wires extracted by
                                        flow/extract.tcl, touched nets routed again
 route_eco     flow/route_shift.tcl,    hold repair in scan shift, then nets over a slew,
-              flow/route_eco.tcl       load or fanout limit get a stronger driver, both
-                                       on extracted wires
+              flow/route_eco.tcl       load or fanout limit get a stronger driver and
+                                       setup misses are repaired, on extracted wires
 final         flow/final.tcl,          fill cells, database, DEF, netlist, SDF, then the
               flow/stream.py           GDS streamed by KLayout
 views         flow/views.tcl           per revision: GDS, LEF, netlist, Liberty and SPEF
@@ -160,7 +160,12 @@ extraction over them. A net that a repair creates or changes then gets an
 estimate again, where it would otherwise be judged by wire-load models
 (EST-0027) and driven by the smallest buffer. The upper clock tree's nets are
 routed afresh under their wide-wire rule in every round, since the router
-breaks kept wide wires (DRT-0206).
+breaks kept wide wires (DRT-0206). The incremental global route there runs
+without the capacity reduction of the full global route. With it, touched
+nets were sent round the route's own overflow, one of them about 700 um.
+Each ``route_eco`` round also repairs setup under a 0.01 ns margin, and hold
+misses, because the shift session's hold buffers lengthen functional paths
+after the last repair round.
 
 Antenna violations after detailed routing are repaired by the flow's own
 routine in ``flow/lib.tcl``: a ``sg13g2_antennanp`` beside each gate pin that
