@@ -61,7 +61,7 @@ route-repair: clock-balance
 	    REPAIR_INPUT=$$input $(OR) flow/route_repair.tcl || exit 1; input=route_repair; done'
 
 # Hold in scan shift (first round), then nets over a slew, load or fanout limit get a stronger driver.
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 route-eco: route-repair
 	@$(STAGE) $(BUILD)/route_eco "$(REPAIR_DB) flow/route_shift.tcl flow/route_eco.tcl flow/clock_hold.tcl flow/extract.tcl $(STAGE_LIBS) $(SDC_SHIFT) $(RCX_RULES)" \
 	  "threads=$(THREADS) rounds=$(ECO_ROUNDS)" -- \

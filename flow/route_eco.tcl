@@ -34,7 +34,23 @@ strengthen_nets $violators eco_buffer
 
 # ---- setup misses left by the shift session's hold buffers or the last routing ----------------------------
 # Only endpoints under this small margin are touched, since the repair rounds left every path near zero.
-set ECO_SETUP_MARGIN 0.01
+# An endpoint that still misses on extracted wires was estimated fixed before: the estimates of the nets
+# that a repair changes run straight, where the routes go round an SRAM (run 16: a pin swap was estimated
+# at +0.149 ns and gained nothing). Such endpoints are repaired with 0.15 ns more setup uncertainty.
+set ECO_SETUP_MARGIN     0.01
+set SDC_SETUP_UNCERTAINTY 0.2
+set RETRY_UNCERTAINTY    0.15
+set retried 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set clock_pin [get_pins -quiet [string range $endpoint 0 [string last / $endpoint]]CLK]
+  if {[llength $clock_pin] == 0} continue
+  set base $SDC_SETUP_UNCERTAINTY
+  foreach pattern $ECO_SUM_CLOCK_PINS { if {[string match $pattern [get_full_name $clock_pin]]} { set base $ECO_SUM_UNCERTAINTY } }
+  set_clock_uncertainty -setup [expr {$base + $RETRY_UNCERTAINTY}] $clock_pin
+  incr retried
+}
+say "endpoints missing on extracted wires, repaired with more uncertainty: $retried"
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
 repair_timing -hold -hold_margin 0.0 -match_cell_footprint
 set held [hold_clock_cells]
