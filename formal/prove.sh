@@ -11,35 +11,38 @@ out=${BUILD:-build}/formal/$mutant
 rm -rf "$out"
 mkdir -p "$out/mutant"
 
-# Mutated copies
+# Mutated copies, renamed to sit beside the originals
 file=$(sed -n "s/.*: edit of \([a-z_]*\.sv\),.*/\1/p" "formal/mutants/$mutant.sed")
-cp rtl/bit_sync.sv rtl/ring_node.sv rtl/table_port.sv "$out/mutant/"
+case "$file" in
+    ring_node.sv|table_port.sv) ;;
+    *) echo "$mutant: the proof takes mutants of ring_node.sv or table_port.sv only"; exit 1 ;;
+esac
+cp rtl/ring_node.sv rtl/table_port.sv "$out/mutant/"
 sed -i -f "formal/mutants/$mutant.sed" "$out/mutant/$file"
 if cmp -s "rtl/$file" "$out/mutant/$file"; then
     echo "$mutant: the edit changed nothing in $file"
     exit 1
 fi
 diff "rtl/$file" "$out/mutant/$file" > "$out/mutant.diff" || true
+sed -i -e "s/^module ring_node /module ring_node_mutant /" \
+       -e "s/^module table_port /module table_port_mutant /" "$out/mutant/"*.sv
 
-yosys -q -l "$out/mutant.log" -p "
-    read_slang --top ring_node --top table_port --single-unit --ignore-assertions \
-        $out/mutant/bit_sync.sv $out/mutant/ring_node.sv $out/mutant/table_port.sv
-    proc
-    rename ring_node ring_node_mutant
-    rename table_port table_port_mutant
-    select ring_node_mutant table_port_mutant
-    write_rtlil -selected $out/mutant.il"
+# A mutant with lemmas of its own is proven by k-induction, any other by PDR.
+lemmas=formal/mutants/$mutant.sv
+if [ -f "$lemmas" ]; then
+    defines=-DLEMMAS
+    engine="smtbmc yices"
+else
+    lemmas=
+    defines=
+    engine="abc pdr"
+fi
 
 # Original island beside the mutated pair, clocks as edge flags
 yosys -q -l "$out/check.log" -p "
-    read_slang --top island --single-unit --ignore-assertions \
-        rtl/bit_sync.sv rtl/reset_sync.sv rtl/command_fifo.sv rtl/ring_node.sv rtl/table_port.sv formal/island.sv
-    hierarchy -top island
-    proc
-    flatten
-    expose w:ring_reset_n w:pix_reset_n w:pix_reset_seen w:fifo_*
-    read_rtlil $out/mutant.il
-    read_verilog -formal -sv formal/port_check.sv
+    read_slang --top port_check --single-unit $defines \
+        rtl/bit_sync.sv rtl/reset_sync.sv rtl/command_fifo.sv rtl/ring_node.sv rtl/table_port.sv \
+        $out/mutant/ring_node.sv $out/mutant/table_port.sv formal/island.sv formal/port_check.sv $lemmas
     hierarchy -top port_check
     proc
     flatten
@@ -55,12 +58,15 @@ yosys -q -l "$out/check.log" -p "
     opt_clean
     write_rtlil $out/check.il"
 
+# The induction depth covers a late handshake from its start to the read
+# that it could hold back, about ten ring cycles.
 cat > "$out/proof.sby" <<SBY
 [options]
 mode prove
+depth ${PROOF_DEPTH:-60}
 
 [engines]
-abc pdr
+$engine
 
 [script]
 read_rtlil check.il
