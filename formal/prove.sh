@@ -58,6 +58,33 @@ yosys -q -l "$out/check.log" -p "
     opt_clean
     write_rtlil $out/check.il"
 
+# A failing mutant's kept counterexample is replayed in place of a new
+# search, because PDR takes from 2 to over 30 minutes to find one again. The
+# trace must meet every assumption and break a port assertion.
+trace=formal/mutants/$mutant.yw
+if [ -f "$trace" ] && [ -z "${PROOF_SEARCH:-}" ]; then
+    status=UNDECIDED
+    if yosys -q -l "$out/replay_assumptions.log" -p "
+           read_rtlil $out/check.il
+           chformal -lower
+           chformal -assert -remove
+           chformal -assume -assume2assert
+           sim -r $trace -assert -q" > /dev/null 2>&1; then
+        yosys -q -l "$out/replay_ports.log" -p "
+            read_rtlil $out/check.il
+            chformal -lower
+            chformal -assume -remove
+            sim -r $trace -assert -q" > /dev/null 2>&1 || true
+        if grep -q "^ERROR: Assertion .* (formal/port_check.sv:" "$out/replay_ports.log"; then
+            status=FAIL
+        fi
+    fi
+    echo "$mutant: $status on its kept trace, expected ${expect^^}"
+    grep "^ERROR" "$out/replay_assumptions.log" "$out/replay_ports.log" 2>/dev/null || true
+    [ "$status" = "${expect^^}" ]
+    exit
+fi
+
 # The induction depth covers a late handshake from its start to the read
 # that it could hold back, about ten ring cycles.
 cat > "$out/proof.sby" <<SBY
