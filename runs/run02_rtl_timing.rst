@@ -100,4 +100,4 @@ answers them. The bench now catches ``handshake_idle`` stuck at 1,
 ``response_request`` stuck at 0 in the idle condition and ``capture`` stuck
 at 1. The inverted placeholder term in ``last_placeholder`` still survives.
 It only delays the acknowledge of a delivered word, and its port proof at
-the specified clocks is undecided.
+the specified clocks and reset rules passes.

@@ -6,7 +6,8 @@ Run 10 answers the four control mutants that survived the sign-off
 ``mutants`` check in the read-back handshake of the table port and the ring
 node. Three are now caught by new checks in the ring run of the bench. The
 fourth changes only the timing of the acknowledge, and a port proof at the
-specified clocks was run for it. The figures are from ``signoff run
+specified clocks and reset rules shows that it leaves the ports unchanged.
+The figures of sections 1 and 2 are from ``signoff run
 signoff/sarez_scc.toml --only lock,design,bench,coverage,mutants -j 3``
 before the change (commit 935546c) and after it (commit 4823d7d).
 
@@ -25,7 +26,7 @@ No.    Site                      Change                                         
                                  ``response_data``                              ``pixel_reset_during_placeholders``
 110    ``table_port.sv:84``      ``response_request`` stuck at 0 in             caught, ``stale_response_ahead``
                                  ``handshake_idle``
-99     ``ring_node.sv:419``      ``placeholder`` inverted in                    survives, see section 3
+99     ``ring_node.sv:419``      ``placeholder`` inverted in                    survives, proven in section 3
                                  ``last_placeholder``
 =====  ========================  =============================================  ==================================
 
@@ -111,50 +112,107 @@ mutant is undecided.
 
 ``make formal`` runs ``formal/prove.sh`` on the mutant and on one that does
 change the ports. The mutated RTL is a copy under ``build/formal/NAME/``,
-edited by the sed script ``formal/mutants/NAME.sed``. The proof takes the
-control island (ring node, command FIFO, table port, their resets and
-synchronizers, wired as in the top) of the original RTL, and beside it the
-mutated ring node and table port, fed from the original island's FIFO and
-synchronizers. It asserts that the mutated pair drives the same FIFO inputs
-and the same island outputs in every step. Where that holds, a FIFO of the
-mutant's own would hold the same entries, so the whole mutated block has the
-same ports. The curve tiles' read data, the start-of-frame bit and both
-resets are free inputs, which covers every value that the rest of the block
-could give them.
+edited by the sed script ``formal/mutants/NAME.sed``, with its ring node and
+table port renamed so that both versions are read in one build. The proof
+takes the control island (ring node, command FIFO, table port, their resets
+and synchronizers, wired as in the top) of the original RTL, and beside it
+the mutated ring node and table port, fed from the original island's FIFO
+and synchronizers. It asserts that the mutated pair drives the same FIFO
+inputs and the same island outputs in every step. Where that holds, a FIFO
+of the mutant's own would hold the same entries, so the whole mutated block
+has the same ports. The ring bytes, the curve tiles' read data and the
+start-of-frame bit are free inputs, which covers every value that the rest
+of the block could give them.
 
 Every flip-flop advances on one formal step, and a clock input of 1 marks
 that its rising edge falls on that step. Each step holds a pixel edge, a ring
 edge or both, and each ring period holds 5 or 6 pixel edges, since 40 ns
-holds 5.94 periods of 6.734 ns. Both copies start from zeros. The engine is
-ABC's PDR under SymbiYosys.
+holds 5.94 periods of 6.734 ns. Both resets follow the specification's reset
+rules. They are asserted at the first step, and each is released only after
+at least 8 ring edges, which allows a hold of a little over 7 periods and is
+weaker than the rule. Both copies start from zeros. These assumptions
+constrain only the clock and reset inputs, and every state has an input that
+meets them, so they never end a trace early. The model has 615 flip-flops
+(11 of them count the reset holds) and 206 input bits.
 
-The proof results are given in the following table. The model has 604
-flip-flops and 206 input bits.
+A mutant with a lemma file of its own (``formal/mutants/NAME.sv``) is proven
+by k-induction with Yices under SymbiYosys, at a depth of 60 steps. A
+mutant with a kept counterexample (``formal/mutants/NAME.yw``) has that
+trace replayed by Yosys' simulator, which must find every assumption met and
+a port assertion broken. Any other mutant, or any mutant when
+``PROOF_SEARCH`` is set, goes to ABC's PDR. ``make formal`` stops a proof
+after ``PROOF_SECONDS`` (1800 by default), and an undecided proof fails it.
+
+3.3 Lemmas of the placeholder mutant
+------------------------------------
+
+The port assertions alone are not inductive, so the mutant's lemma file adds
+68 assertions that are proven together with them. They state the following.
+
+* Every register of the mutated pair outside the read-back handshake equals
+  the original's.
+* The original's ``delivering`` is set only on placeholders 17 to 19 of a
+  table read frame, and the mutant's on those or on the four bytes after.
+* Out of reset, the request, its two synchronizer stages, the acknowledge
+  and its two stages of each copy are at one of twelve phases of the
+  four-phase handshake. Where the copies differ, the mutant's phase is
+  behind the original's or the original is idle.
+* In the original island the FIFO pointers and their synchronized copies are
+  in order, the queued reads carry consecutive tags that end at the read tag
+  counter, and while a response is requested the counter leads its tag by
+  the number of queued reads. A delivered word therefore has no read queued
+  behind it or in flight.
+* While the two handshakes differ, no read is queued, in flight or in
+  progress, and the ring node has not reached byte 4 of a frame.
+
+The last item is the argument of section 3.1 in proven form. The depth of
+60 steps, about ten ring cycles, covers a late handshake from its start to
+the point where it could hold back the next read.
+
+3.4 Results
+-----------
+
+The results of ``make formal`` at commit 131005d are given in the following
+table.
 
 ======================  ========  ==========================================================
 Mutant                  Expected  Result
 ======================  ========  ==========================================================
-placeholder_inverted    pass      undecided after 25 minutes, and after 67 minutes in a
-                                  second run. Proved: FIFO write enable and data,
-                                  ring_out_frame, port address and write data. Open:
-                                  ring_out_data, FIFO read enable, tile write and read
-                                  strobes, pixel-path controls
-request_idle_stuck      fail      fail in 2 minutes, FIFO read enable differs at step 198
+placeholder_inverted    pass      pass, k-induction at depth 60 in 45 s (10 port and 68
+                                  lemma assertions)
+request_idle_stuck      fail      fail on the kept trace in under 1 s, tile read strobe
+                                  differs at step 254
 ======================  ========  ==========================================================
 
-The five open assertions are those that follow the issue of reads and the
-word-ready decision, which are where the delayed acknowledge could show. A
-trial that added the specification's reset rules (each reset held for 8 ring
-periods, both asserted at the start) proved the same five in 51 minutes and
-no more, and was not kept. ``make formal`` stops each proof after
-``PROOF_SECONDS`` (1800 by default).
+PDR found the kept trace of ``request_idle_stuck`` under the reset rules in
+12 minutes, and the file is the witness that SymbiYosys wrote for that
+search (``proof/engine_0/trace.yw``). A second search, by the committed
+script, was undecided after 30 minutes. The earlier script, with free
+resets, had found a trace in 2 minutes. Run again here it was stopped after
+4.5 minutes without one, and the new build with free resets after 10
+minutes. A new search is therefore left to ``PROOF_SEARCH``.
+Before the lemmas, PDR left the placeholder mutant undecided after 25 and 67
+minutes with free resets, and after 51 minutes with the reset rules.
+
+Each new path was also seen to fail on a bad input. The kept trace replayed
+on ``placeholder_inverted`` breaks no port assertion, and a copy of it that
+releases the ring reset after one step is refused by the assumptions. With
+the placeholder mutant's lemmas, ``request_idle_stuck`` fails the induction
+on a lemma.
 
 4. Open points
 ==============
 
-* Mutant 99 still survives, and ``make formal`` fails on its undecided proof.
-  Its argument in section 3.1 is by inspection of the frame timing. The
-  proof is not in ``scripts/ci.sh``.
+* Mutant 99 is proven to leave the ports unchanged at the specified clocks
+  and under the reset rules. Without the reset rules no proof was decided.
+  The sign-off command's own proof starts from free inputs and stays
+  undecided, so its mutants check still counts mutant 99 as a survivor.
+* The lemmas name internal registers of the ring node, the table port and
+  the command FIFO, so a change to those modules may need them revised.
+* ``make formal`` takes about a minute and is not in ``scripts/ci.sh``.
+* The kept trace must be searched again with ``PROOF_SEARCH=1`` when the
+  island's ports or timing change, and PDR took from 12 to over 30 minutes
+  for it.
 * The stale-response check expects done at offsets where the specification
   would also allow read late, because its pad bytes budget one handshake and
   not a stale one ahead of it. The expectation is that of the frozen RTL,
