@@ -85,6 +85,25 @@ if [ -f "$trace" ] && [ -z "${PROOF_SEARCH:-}" ]; then
     exit
 fi
 
+# The case that a mutant's lemmas are about must occur on its directed trace,
+# which meets every assumption and breaks no assertion.
+reach=formal/mutants/$mutant.py
+if [ -f "$reach" ]; then
+    python3 "$reach" --trace "$out/reach.yw"
+    yosys -q -l "$out/reach_assumptions.log" -p "
+        read_rtlil $out/check.il
+        chformal -lower
+        chformal -assert -remove
+        chformal -assume -assume2assert
+        sim -r $out/reach.yw -assert -q"
+    yosys -q -l "$out/reach_assertions.log" -p "
+        read_rtlil $out/check.il
+        chformal -lower
+        chformal -assume -remove
+        sim -r $out/reach.yw -assert -q -vcd $out/reach.vcd"
+    python3 "$reach" --check "$out/reach.vcd"
+fi
+
 # The induction depth covers a late handshake from its start to the read
 # that it could hold back, about ten ring cycles.
 cat > "$out/proof.sby" <<SBY

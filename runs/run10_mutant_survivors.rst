@@ -167,19 +167,27 @@ The port assertions alone are not inductive, so the mutant's lemma file adds
 
 The last item is the argument of section 3.1 in proven form. The depth of
 60 steps, about ten ring cycles, covers a late handshake from its start to
-the point where it could hold back the next read.
+the point where it could hold back the next read. Depth 50 also passes, and
+depth 40 fails the induction.
+
+Before the proof, ``formal/mutants/placeholder_inverted.py`` writes a
+directed trace of two back-to-back table reads, which Yosys' simulator
+replays on the same model. The trace must meet every assumption, break no
+assertion, and show the mutant clearing ``delivering`` after the original
+and a tile read issued after that. This shows that the proven model holds
+the case that the lemmas are about.
 
 3.4 Results
 -----------
 
-The results of ``make formal`` at commit 131005d are given in the following
-table.
+The results of ``make formal`` at the commit of this record are given in
+the following table. The whole target takes 46 s.
 
 ======================  ========  ==========================================================
 Mutant                  Expected  Result
 ======================  ========  ==========================================================
-placeholder_inverted    pass      pass, k-induction at depth 60 in 45 s (10 port and 68
-                                  lemma assertions)
+placeholder_inverted    pass      pass, k-induction at depth 60 in 37 s (10 port and 68
+                                  lemma assertions), directed trace shows the case
 request_idle_stuck      fail      fail on the kept trace in under 1 s, tile read strobe
                                   differs at step 254
 ======================  ========  ==========================================================
@@ -198,7 +206,8 @@ Each new path was also seen to fail on a bad input. The kept trace replayed
 on ``placeholder_inverted`` breaks no port assertion, and a copy of it that
 releases the ring reset after one step is refused by the assumptions. With
 the placeholder mutant's lemmas, ``request_idle_stuck`` fails the induction
-on a lemma.
+on a lemma. The directed trace misses its case when the read frames end at
+byte 19, and when only one frame is sent.
 
 4. Open points
 ==============
