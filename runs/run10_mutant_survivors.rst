@@ -186,7 +186,7 @@ the following table. The whole target takes 46 s.
 ======================  ========  ==========================================================
 Mutant                  Expected  Result
 ======================  ========  ==========================================================
-placeholder_inverted    pass      pass, k-induction at depth 60 in 37 s (10 port and 68
+placeholder_inverted    pass      pass, k-induction at depth 60 in 43 s (10 port and 68
                                   lemma assertions), directed trace shows the case
 request_idle_stuck      fail      fail on the kept trace in under 1 s, tile read strobe
                                   differs at step 254
