@@ -34,6 +34,7 @@ step signoff_function  signoff run signoff/sarez_scc.toml -j "$threads" --only l
 step eco_rtl           make --no-print-directory eco-rtl
 step signoff_function_eco signoff run signoff/sarez_scc_eco.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco
 step eco_bench_fails_on_base_rtl make --no-print-directory eco-bench-selftest THREADS="$threads"
+step mutant_port_proofs make --no-print-directory formal
 step reset_xcheck      make --no-print-directory xcheck
 step xcheck_fails_without_reset make --no-print-directory xcheck-fails-without-reset
 step flow              make --no-print-directory ci-flow THREADS="$threads"
