@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_hold.tcl]
+source [file join [file dirname [info script]] route_parasitics.tcl]
 set out $BUILD/route_eco
 file mkdir $out
 set_thread_count $THREADS
@@ -20,23 +21,12 @@ set_max_transition $REPAIR_MAX_SLEW [current_design]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
 foreach {layer adjustment} $REPAIR_GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
-read_extracted_for_repair {slow fast} $out
+read_extracted_on_routes {slow fast} $out
 
-# ---- nets over a slew, load or fanout limit, from extracted wires ------------------------------------------
-set violators [limit_violators]
-say "nets over a limit: [llength $violators] {[lrange $violators 0 19]}"
-
-# ---- fixes: a stronger driver, or a buffer at the driver ------------------------------------------------------
-set block [ord::get_db_block]
-set before [net_terminals]
-global_route -start_incremental
-strengthen_nets $violators eco_buffer
-
-# ---- setup misses left by the shift session's hold buffers or the last routing ----------------------------
-# Only endpoints under this small margin are touched, since the repair rounds left every path near zero.
-# An endpoint that still misses on extracted wires was estimated fixed before: the estimates of the nets
-# that a repair changes run straight, where the routes go round an SRAM (run 16: a pin swap was estimated
-# at +0.149 ns and gained nothing). Such endpoints are repaired with 0.15 ns more setup uncertainty.
+# ---- endpoints that still miss ------------------------------------------------------------------------------
+# Only endpoints under a small margin are repaired here, since the repair rounds left every path near zero.
+# An endpoint that misses on extracted wires was estimated fixed in a round before (run 16: a pin swap
+# estimated at +0.149 ns gained nothing), so it is repaired with 0.15 ns more setup uncertainty.
 set ECO_SETUP_MARGIN     0.01
 set SDC_SETUP_UNCERTAINTY 0.2
 set RETRY_UNCERTAINTY    0.15
@@ -51,6 +41,17 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count
   incr retried
 }
 say "endpoints missing on extracted wires, repaired with more uncertainty: $retried"
+
+# ---- nets over a slew, load or fanout limit, from extracted wires ------------------------------------------
+set violators [limit_violators]
+say "nets over a limit: [llength $violators] {[lrange $violators 0 19]}"
+
+# ---- fixes: a stronger driver, or a buffer at the driver ------------------------------------------------------
+set block [ord::get_db_block]
+set before [net_terminals]
+strengthen_nets $violators eco_buffer
+
+# ---- setup misses left by the shift session's hold buffers or the last routing ----------------------------
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
 repair_timing -hold -hold_margin 0.0 -match_cell_footprint
 set held [hold_clock_cells]

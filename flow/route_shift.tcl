@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_hold.tcl]
+source [file join [file dirname [info script]] route_parasitics.tcl]
 set out $BUILD/route_eco
 file mkdir $out/shift
 set_thread_count $THREADS
@@ -18,13 +19,12 @@ read_sdc_strict $SDC(shift) {clock_tree_built 1}
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
 foreach {layer adjustment} $REPAIR_GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
-read_extracted_for_repair {slow fast} $out
+read_extracted_on_routes {slow fast} $out
 report_stage_timing shift_before $out/shift
 
 # ---- hold repair, both corners ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 set before [net_terminals]
-global_route -start_incremental
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 set held [hold_clock_cells]
 detailed_placement
