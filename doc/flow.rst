@@ -165,7 +165,15 @@ without the capacity reduction of the full global route. With it, touched
 nets were sent round the route's own overflow, one of them about 700 um.
 Each ``route_eco`` round also repairs setup under a 0.01 ns margin, and hold
 misses, because the shift session's hold buffers lengthen functional paths
-after the last repair round.
+after the last repair round. An endpoint that still misses at the start of a
+round gets 0.15 ns more setup uncertainty there, since its fix in the round
+before was estimated and did not hold once routed.
+
+The repair rounds estimate changed nets by placement, which runs straight
+across the SRAMs. The shift session and the ``route_eco`` rounds start the
+incremental global route first and estimate from its routes, so a changed net
+keeps its detour round an SRAM (0.078 pF against 0.035 pF by placement and
+0.088 pF extracted, on one net of run 16).
 
 Antenna violations after detailed routing are repaired by the flow's own
 routine in ``flow/lib.tcl``: a ``sg13g2_antennanp`` beside each gate pin that
