@@ -20,8 +20,10 @@ ECO_FINAL_V     := $(ECO_DIR)/final/$(DESIGN).v
 ECO_FINAL_SDF   := $(ECO_DIR)/final/$(DESIGN).sdf
 SLOW_LIBS       := $(filter %slow_1p08V_125C.lib,$(KIT_LIBS))
 SLOW_STDCELL_LIB:= $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_LIBS))
-# The copied logic is mapped again for area, with ABC's buffering after it: 231 cells against 258 copied.
-ECO_REMAP_SCRIPT:= +strash;dc2;dch,-f;map,-a;topo;stime,-c;buffer,-c
+# The copied logic is mapped again for delay by &nf, whose relaxation of 15% over the best delay recovers
+# area, and ABC's buffering keeps every fanout at 8 or less. An area-only mapping turned the luma tile's adder
+# into a ripple chain (run 11, trial B), and &nf takes no delay target (-D made no difference here).
+ECO_REMAP_SCRIPT:= +strash;&get,-n;&dch,-f;&nf,-R,15;&put;topo;stime,-c;buffer,-c,-N,8
 ECO_DONT_USE    := sg13g2_sighold 'sg13g2_dlygate*' 'sg13g2_lgcp*' 'sg13g2_slgcp*'
 
 # RTL files of the patched copy, read from its design.json (paths from the project's root) when the recipe
@@ -44,7 +46,7 @@ eco-base:
 	  env ECO_BASE_DB=$(ECO_BASE_DB) $(OR) flow/eco_base.tcl
 
 eco-patch: eco-synth eco-base
-	@$(STAGE) $(ECO_DIR)/patch "$(ECO_CONNECTIVITY) $(ECO_SYNTH_JSON) flow/eco_patch.py $(SLOW_LIBS)" "" -- \
+	@$(STAGE) $(ECO_DIR)/patch "$(ECO_CONNECTIVITY) $(ECO_SYNTH_JSON) flow/eco_patch.py $(SLOW_LIBS)" "remap=$(ECO_REMAP_SCRIPT)" -- \
 	  python3 flow/eco_patch.py --base $(ECO_CONNECTIVITY) --new $(ECO_SYNTH_JSON) --liberty $(SLOW_LIBS) \
 	    --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
 	    --remap $(SLOW_STDCELL_LIB) --remap-script '$(ECO_REMAP_SCRIPT)' --dont-use $(ECO_DONT_USE) \

@@ -208,7 +208,7 @@ def main():
     parser.add_argument("--scan-master", action="append", default=[],
                         help="FROM=TO, the scan twin that a new register takes in the database")
     parser.add_argument("--remap", metavar="LIBERTY",
-                        help="map the copied logic again with ABC for fewer cells, against this Liberty")
+                        help="map the copied logic again with ABC, against this Liberty")
     parser.add_argument("--remap-script", default="+strash;dch;map -a;topo")
     parser.add_argument("--dont-use", nargs="*", default=[])
     args = parser.parse_args()
