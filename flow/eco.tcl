@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
   dict set base_status [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
+# Antenna violations that the base brings along stay the base flow's: run 15's database was built without
+# antenna rounds and had 30, and diodes on them would count against the ECO's cells.
+proc antenna_nets {report} {
+  set nets {}
+  set fh [open $report]
+  foreach line [split [read $fh] \n] { if {[regexp {^Net:\s+(\S+)} $line -> net]} { lappend nets $net } }
+  close $fh
+  return $nets
+}
+check_antennas -report_file $out/antennas_base.rpt
+set base_antenna_nets [antenna_nets $out/antennas_base.rpt]
+say "antenna violations of the base: [llength $base_antenna_nets] nets, left to the base"
+
 # The incremental router routes the nets created or changed after it starts, and those alone.
 remove_fillers
 set before [net_terminals]
@@ -169,7 +182,9 @@ foreach chain $chains {
 proc chain_length {chain} { return [lindex [words [lindex $chain 0]] 5] }
 
 # Put a new scan cell into the shortest chain, after the nearest cell of its domain whose successor
-# is of the same domain, so that no lockup latch is needed.
+# is of the same domain, so that no lockup latch is needed. The new cell shares its predecessor's scan
+# enable, so a predecessor whose enable net already has the kit's 8 loads is passed over.
+set fanout_limit 8
 proc stitch {inst domain x y} {
   set lengths [lmap chain $::chains {chain_length $chain}]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -183,6 +198,7 @@ proc stitch {inst domain x y} {
       if {[lindex $this 0] eq "lockup" || [lindex $next 0] eq "lockup"} continue
       if {[lindex $this 1] ne $domain || [lindex $next 1] ne $domain} continue
       set cell [[ord::get_db_block] findInst [lindex $this 0]]
+      if {[sink_count [[$cell findITerm SCE] getNet]] >= $::fanout_limit} continue
       lassign [$cell getLocation] cx cy
       set d [expr {abs([um $cx] - $x) + abs([um $cy] - $y)}]
       if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $k $i] }
@@ -372,6 +388,66 @@ dict for {name state} $base_status {
   if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
+
+# ---- setup on the patch's endpoints ----------------------------------------------------------------------------
+# Every new gate on a path that ends below the target slack on a patch endpoint takes the next size of its
+# family, in a few rounds with fresh placement estimates in between. Base cells are never resized, because
+# the check of moved cells would count them. The target leaves room for the routed wires.
+set endpoint_pins {}
+foreach item $patch_connects { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/[lindex $item 1]"] }
+foreach item $patch_registers { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/D"] }
+if {[llength $endpoint_pins] != [llength $patch_connects] + [llength $patch_registers]} {
+  error "the timer does not find every endpoint of the patch"
+}
+set new_names [lmap inst $added {$inst getName}]
+
+proc endpoint_paths {} {
+  return [find_timing_paths -path_delay max -to $::endpoint_pins -group_path_count [llength $::endpoint_pins] \
+            -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc next_size {inst} {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { return "" }
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family size]} { return "" }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${family}_(\\d+)\$" [$master getName] -> other] || $other <= $size} continue
+      if {[$master getName] in $::DONT_USE_CELLS} continue
+      if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $master] }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc worst_endpoint_slack {} { return [sta::time_sta_ui [[lindex [endpoint_paths] 0] slack]] }
+
+set setup_target 0.3
+estimate_parasitics -placement
+set slack_before [worst_endpoint_slack]
+set sized 0
+set rounds 0
+while {$rounds < 3} {
+  set weak {}
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $setup_target} break
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst getName] ni $new_names || $inst in $weak || [next_size $inst] eq ""} continue
+      lappend weak $inst
+    }
+  }
+  if {![llength $weak]} break
+  foreach inst $weak { $inst swapMaster [next_size $inst] }
+  incr sized [llength $weak]
+  incr rounds
+  estimate_parasitics -placement
+}
+say "new gates sized up for setup: $sized in $rounds rounds, worst patch endpoint [format %.3f $slack_before] ->\
+  [format %.3f [worst_endpoint_slack]] ns on placement estimates"
+detailed_placement
 dict for {name state} $base_status {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
@@ -403,10 +479,30 @@ detailed_route {*}$route_args
 # repair_antennas crashed on this database (in its diode placement), in this session and in a fresh one,
 # so a diode goes beside each gate pin over the ratio and its net is routed again like the patch
 # (place_antenna_diodes in flow/lib.tcl, shared with the stages after routing).
+# Only the violations that the base does not have are repaired, from a copy of the report with their nets.
+proc own_antenna_report {report own} {
+  set keep 0
+  set count 0
+  set fh [open $report]
+  set lines {}
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set keep [expr {$net ni $::base_antenna_nets || $net in $::touched}]
+      incr count $keep
+    }
+    if {$keep} { lappend lines $line }
+  }
+  close $fh
+  set fh [open $own w]
+  puts $fh [join $lines \n]
+  close $fh
+  return $count
+}
 set diodes {}
 for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   if {![check_antennas -report_file $out/antennas_$round.rpt]} break
-  set fresh [place_antenna_diodes $out/antennas_$round.rpt eco_antenna]
+  if {![own_antenna_report $out/antennas_$round.rpt $out/antennas_own_$round.rpt]} break
+  set fresh [place_antenna_diodes $out/antennas_own_$round.rpt eco_antenna]
   lappend added {*}$fresh
   lappend diodes {*}$fresh
   foreach diode $fresh { lappend touched [[[$diode findITerm A] getNet] getName] }
@@ -414,8 +510,10 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $out/antennas.rpt]
+set own_antennas [own_antenna_report $out/antennas.rpt $out/antennas_own.rpt]
 set markers [detailed_route_num_drvs]
-say "antenna diodes [llength $diodes], antenna violations left $antennas, router markers $markers"
+say "antenna diodes [llength $diodes], antenna violations left $antennas ($own_antennas not the base's),\
+  router markers $markers"
 set new_names [lmap inst $added {$inst getName}]
 set touched [lsort -unique $touched]
 
