@@ -472,8 +472,106 @@ dict for {name terms} [net_terminals] {
 }
 say "nets touched by the patch: [llength $touched]"
 global_route -end_incremental -allow_congestion
+
+# ---- long wires of the patch ----------------------------------------------------------------------------------
+# Placement estimates miss the detours around the macros: in trial C's first layout a nand3b_1 in the luma
+# channel drove 640 um of wire around its SRAM to the band of value registers, at 1.64 ns. A net with more
+# than 40 fF of wire on a patch path below the target slack gets a buffer beside its driver, which takes the
+# net's loads (only the new ones and the patch's sink pins where the driver is a base cell). This runs on
+# global-route estimates, and again on extracted wires after the first detailed route, because the estimates
+# came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop 10 cells short of the ECO's
+# limit, which leaves room for antenna diodes.
+set wire_limit 0.04
+set sink_pins [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]
+set buffered 0
+proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]] }
+
+# Returns the number of buffers placed; the caller routes their nets.
+proc buffer_long_wires {} {
+  global block new_names sink_pins buffered added base_status touched
+  set budget [expr {$::env(ECO_CELL_LIMIT) - 10 - [llength $added]}]
+  set long [dict create]
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [wire_load $net] > $::wire_limit} { dict set long [get_full_name $net] $net }
+    }
+  }
+  global_route -start_incremental
+  set before [net_terminals]
+  set count 0
+  dict for {name sta_net} $long {
+    if {$count >= $budget} {
+      say "long wire: no buffer left for $name and the rest of the [dict size $long] nets"
+      break
+    }
+    set wire [wire_load $sta_net]
+    set net [sta::sta_to_db_net $sta_net]
+    set driver [[$net getFirstOutput] getInst]
+    set own_driver [expr {[$driver getName] in $new_names}]
+    set loads {}
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} continue
+      set load [$it getInst]
+      if {$own_driver || [$load getName] in $new_names || "[$load getName]/[[$it getMTerm] getName]" in $sink_pins} {
+        lappend loads $it
+      }
+    }
+    if {![llength $loads]} continue
+    set buffer [add_cell [expr {$wire > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] eco_wire_buffer_$buffered]
+    set output [new_net eco_wire_net_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach it $loads { $it disconnect; $it connect $output }
+    lassign [$driver getLocation] x y
+    place_at $buffer [um $x] [um $y]
+    lappend new_names [$buffer getName]
+    say "long wire: [$net getName], [format %.3f $wire] pF, [llength $loads] loads behind [[$buffer getMaster] getName]"
+    incr buffered
+    incr count
+  }
+  if {$count} {
+    dict for {name state} $base_status {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name state} $base_status {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
+    }
+    global_connect
+    dict for {name terms} [net_terminals] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend touched $name
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return $count
+}
+
+estimate_parasitics -global_routing
+set slack_estimated [worst_endpoint_slack]
+set placed [buffer_long_wires]
+estimate_parasitics -global_routing
+say "wire buffers on global-route estimates: $placed, worst patch endpoint [format %.3f $slack_estimated] ->\
+  [format %.3f [worst_endpoint_slack]] ns"
+
 set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
 detailed_route {*}$route_args
+
+file mkdir $out/extracted
+write_extracted {slow fast} $out/extracted
+read_extracted {slow fast} $out/extracted
+set slack_extracted [worst_endpoint_slack]
+set placed [buffer_long_wires]
+if {$placed} { detailed_route {*}$route_args }
+say "wire buffers on extracted wires: $placed, worst patch endpoint before them [format %.3f $slack_extracted] ns"
+file delete -force $out/extracted
 
 # ---- antennas -------------------------------------------------------------------------------------------------
 # repair_antennas crashed on this database (in its diode placement), in this session and in a fresh one,
