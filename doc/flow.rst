@@ -268,8 +268,9 @@ loads are skipped. Among equal base nets the one whose driver lies nearest
 the changed register is taken, and a hold delay cell counts 100 um against
 its net. A new register that equals a base register in next state, reset
 and clock gate is taken as that register. The copied logic is then mapped
-again by ABC for area, between the cut nets and the changed pins, with its
-buffering after the mapping. A base net that the patch's loads would take
+again by ABC's ``&nf`` for delay, with area recovered within 15% of the
+best delay, between the cut nets and the changed pins, and ABC's buffering
+after the mapping keeps every fanout at 8 or less. A base net that the patch's loads would take
 over 8 loads gets a ``sg13g2_buf_2`` for them. The words only guide the
 cut, and the sign-off equivalence check proves the result against the new
 netlist. Run 11 gives the trials of the stage and what is still open.
@@ -281,15 +282,28 @@ gate whose sinks lie nearest its fan-in and that has fewer than 8 sinks, and
 is placed among those sinks, so that no clock cell is added, moved or
 resized. It joins the shortest scan chain after the nearest flop of its
 domain whose successor is of the same domain, so no lockup latch is needed,
-and the new order is written to ``build/eco/route/chains.txt``. A gate that
-no longer drives any cell input or port is removed, with the antenna diodes
-of its net, back through its fan-in. The wires of every net whose pins
+and whose scan enable net has fewer than 8 loads. The new order is written
+to ``build/eco/route/chains.txt``. A gate that no longer drives any cell
+input or port is removed, with the antenna diodes of its net, back through
+its fan-in. The wires of every net whose pins
 changed or moved are destroyed, and only those nets are routed again, by
 ``global_route -start_incremental`` and ``-end_incremental`` around the
-edits and ``detailed_route``. ``repair_antennas`` crashed on this database,
-in the ECO session and in a fresh one, so a ``sg13g2_antennanp`` is placed
-beside each gate pin that ``check_antennas`` reports, and its net is routed
-again in a further incremental round, at most three times. Note that
+edits and ``detailed_route``.
+
+Every new gate on a path that ends below +0.3 ns of setup slack on a patch
+endpoint takes the next size of its family, on placement estimates, and
+base cells are never resized. Wires from a tile's channel to the value
+registers above its upper SRAM go around the macro, which placement
+estimates do not see. A net of more than 40 fF on such a path therefore gets
+a buffer beside its driver, first on global-route estimates and again on
+the extracted wires after the first detailed route, with the buffers held
+10 cells under ``ECO_CELL_LIMIT``. ``repair_antennas`` crashed on this
+database, in the ECO session and in a fresh one, so a ``sg13g2_antennanp``
+is placed beside each gate pin that ``check_antennas`` reports, and its net
+is routed again in a further incremental round, at most three times. Only
+violations that the base database lacks are repaired, because the base's
+own violations belong to its flow and their diodes would count against the
+ECO's cells. Note that
 ``detailed_route`` also reroutes some untouched neighbours where it meets a
 violation, so ``nets_rerouted`` of the sign-off run exceeds the touched
 nets.

@@ -486,7 +486,7 @@ set sink_pins [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $i
 set buffered 0
 proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]] }
 
-# Returns the number of buffers placed; the caller routes their nets.
+# Returns the number of buffers, whose nets it routes globally; the caller runs the detailed route.
 proc buffer_long_wires {} {
   global block new_names sink_pins buffered added base_status touched
   set budget [expr {$::env(ECO_CELL_LIMIT) - 10 - [llength $added]}]

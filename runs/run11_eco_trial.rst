@@ -6,12 +6,13 @@ Run 11 is the first pass of the ECO stage (``make eco eco-checks``, then
 ``signoff run signoff/sarez_scc_eco.toml``) on four threads. Its base is run
 7's final database and scan order, taken in place of ``build/final`` and
 ``build/scan`` by links in the build folder, and its ECO revision is the
-rounding patch of ``eco/rtl.patch``. It ran twice. Trial A, with the stage
-of commit 95f8227, went through the whole sign-off run and failed
+rounding patch of ``eco/rtl.patch``. It ran three times. Trial A, with the
+stage of commit 95f8227, went through the whole sign-off run and failed
 equivalence in one tile. Trial B, with the fix of commit 76632a5, was run
 in a build folder of its own with the checks named in section 5. Run 7's
-database has setup misses of its own, so this run shows how the stage
-behaves and what it leaves, not a signed-off ECO.
+database has setup misses of its own, so these trials show how the stage
+behaves and what it leaves, not a signed-off ECO. Trial C (section 6) ran
+on run 15's routed database and closed the patch's timing there.
 
 1. Patch
 ========
@@ -205,32 +206,117 @@ supply wires and the latency of 23 as in the base.
 The patch without the remap is 258 cells, which would break the limit of
 250, and a delay-oriented remap (the project's ABC script) gave 295.
 
-6. Open and unchecked
+6. Trial C
+==========
+
+Trial C ran the stage of commits beac613 to 460f406 on run 15's final
+database and scan order (the database continued by hand, with 0.000 ns of
+setup WNS), linked as ``build/final`` and ``build/scan``, on four threads.
+It was judged by ``make eco-check``, ``make eco-scan-sim`` and
+``signoff run signoff/sarez_scc_eco.toml --only
+frozen,equiv,electrical,slack,structure --out build/signoff_eco_trial``.
+
+Trial B missed for two reasons. First, ``map -a`` maps for area alone, and
+on the luma tile's copied adder it chose a ripple carry. The stage now maps
+the copied logic with ``&nf``, which maps for delay and recovers area
+within a relaxation of 15% over its best delay, and ABC's buffering is
+held to 8 loads (its default of 10 gave trial B's two buffers of 10). A
+delay target from the period would not serve, because ABC's own delay has
+no wires (3.2 ns against about 5.6 ns of budget) and ``&nf`` ignored
+``-D``. This gives 222 logic cells against 258 copied. The patch stage also
+left the remap script out of its key and had reused trial B's patch.
+
+Second, the value registers of a grading tile sit in the band above its
+upper SRAM, while the copied adder sits in the channel below, and the
+wires between them go around the macro. Placement estimates put the first
+layout of trial C at +0.44 ns, but the extraction gave -1.498 ns, because
+a ``nand3b_1`` in the luma channel drove 640 um of Metal4 and Metal5
+around the SRAM (0.144 pF, 1.64 ns). The stage now sizes up new gates on
+patch paths below +0.3 ns on placement estimates (48 gates), and then
+buffers every net of more than 40 fF on such a path beside its driver. The
+buffering runs first on global-route estimates, which saw only part of the
+detour (-0.904 ns against -1.498 ns extracted), and then on the extracted
+wires after the first detailed route. With the first round alone the worst
+endpoint was +0.041 ns, so the second round is needed.
+
+Run 15's database also showed two faults of the stage. The base carries 30
+antenna violations of its own (it was built without antenna rounds), on
+which the stage placed 31 diodes, over the limit, so only violations that
+the base lacks are repaired now. In addition, the new flop took the scan
+enable of its predecessor, which already had 8 loads, and a predecessor
+with a full enable net is now passed over. The figures are given in the
+following table.
+
+==================================  ===============  ===============  ===============
+Item                                Trial B          Trial C, first   Trial C
+                                    (run 7)          layout
+==================================  ===============  ===============  ===============
+Logic cells of the patch            231              222              222
+Gates sized up, wire buffers        not recorded     63, 0            63, 7
+Antenna diodes                      5                1                1
+Added plus moved (eco-check)        238              225              232
+Added, moved (sign-off)             233, 0           not run          231, 0
+Worst patch endpoint, slow (ns)     -1.090           -1.498           +0.275
+Luma, hue gain, rotation (ns)       luma -1.090      -1.498, +0.628,  +0.529, +0.631,
+                                                     -0.576           +0.275
+Largest fanout on patch nets        10               8                8
+Route stage                         not recorded     837 s            1,292 s
+==================================  ===============  ===============  ===============
+
+The first layout's cell figures are from the stage's log. The slack
+figures of trial C are from ``eco_final.tcl`` on the flow's extraction,
+and a timing session on the sign-off command's own SPEF gave the same
+three tile figures. The new flop has +2.719 ns, and the worst
+hold slack on the patch endpoints is +0.39 ns.
+
+``make eco-check`` passed, with 232 cells added plus moved, no base cell
+moved, the clock cells and the supply wires (197,337 shapes) as in the
+base, one new sink on ``clknet_1_0__leaf_clk_part_105``, and a latency of
+23. ``make eco-scan-sim`` passed on every chain (65 or 66 bits compared
+on each, none wrong), with the new flop in chain 4. The sign-off run took
+80 s and ended with::
+
+    SIGNOFF FAIL sarez_scc_eco (not signed off): 3 passed; failed: slack;
+    open: electrical
+
+Structure, equiv and frozen passed. All 42 timing items of slack passed,
+setup and hold at every corner in both modes (worst setup +0.026 ns at
+``u_blend.tdata[6]``, a base endpoint, and worst hold +0.049 ns), and only
+its pending item failed, because nothing fails under the row
+``sarez_scc_eco:slack`` any more. That row is removed. The electrical check
+found fanout and capacitance within their limits and slew over the limit
+on 9 pins at the slow corner and 4 or 6 at the others (worst
+``u_command_fifo.storage[2][15]$_DFFE_PP_/D``, 2.946 ns against 2.507).
+These are run 15's own pins: a timing session on its database reports the
+same 9 pins and values at the slow corner, and no patch net is among them.
+
+7. Open and unchecked
 =====================
 
-The ECO revision is not signed off, and trial B is the state of the
-committed stage. The following are open.
+The ECO revision is not signed off. Trial C is the state of the committed
+stage. The following are open.
 
-* Timing of trial B: the luma tile misses setup by 1.090 ns after the area
-  remap. A remap that keeps the carry structure of the new netlist for the
-  added register's cone, with a fanout limit of 8 on ABC's buffering, has
-  to fit 250 cells and close timing together. This was not tried.
-* Fanout of 10 on two buffers of the remap in trial B.
-* The misses inherited from run 7, listed in ``signoff/pending`` under
-  ``sarez_scc_eco``.
-* Trial B was not run through gatesim, rtl, power, ir, DRC, LVS, clocks or
-  the scan shift simulation. Trial A's DRC, LVS, routing,
-  antenna and frozen checks passed on a layout of the same kind.
+* The slew misses inherited from run 15's database, and its 29 antenna
+  violations that the stage leaves to the base (the antenna check was not
+  run on trial C).
+* Trial C was not run through gatesim, rtl, power, ir, DRC, LVS, clocks,
+  antenna or goals. Trials A and B cover some of these on run 7's database.
+* The thresholds of the stage (15% relaxation, +0.3 ns, 40 fF) were set on
+  run 15's database, whose sum stage had +0.207 ns. The next base keeps
+  0.7 ns there, so they should hold, but this was not run.
+* The wire buffer always goes beside the driver. In trial C one of the
+  extracted round's buffers went behind a wire buffer of the first round,
+  whose wire still ran around the SRAM, so it added delay and saved none.
+  A buffer at the far side of the macro, or a copied gate moved to the
+  registers' band, would shorten such a wire instead.
+* The extracted round costs one more detailed route and extraction, 430 s
+  here.
 * The random words that guide the cut can miss a change, as trial A showed.
   Nets that read an added register are now safe by construction, but a
   change that adds no register and only moves a long carry would still rest
   on the words, with the sign-off equivalence check as the only guard.
-* ``detailed_route`` reroutes untouched neighbours: 685 and 778 nets were
-  rerouted for 406 and 436 touched ones. The closing notes' special-net
+* ``detailed_route`` reroutes untouched neighbours: 685, 778 and 808 nets
+  were rerouted in trials A, B and C. The closing notes' special-net
   method, which holds other wires, was not tried.
-* ``repair_antennas`` crashed on this database, so antenna repair uses the
-  stage's own diode placement.
-* The scan shift simulation of trial A ran on its netlist with the tie net
-  renamed by hand; the stage now names the net apart.
-* Run 7's database is a stand-in for the base revision's final database,
-  which ``make`` has not built again since run 7.
+* ``repair_antennas`` crashed on run 7's database, so antenna repair uses
+  the stage's own diode placement.
