@@ -510,6 +510,8 @@ proc buffer_long_wires {} {
     set wire [wire_load $sta_net]
     set net [sta::sta_to_db_net $sta_net]
     set driver [[$net getFirstOutput] getInst]
+    # A second buffer beside a wire buffer leaves the wire as long as before.
+    if {[string match eco_wire_buffer_* [$driver getName]]} continue
     set own_driver [expr {[$driver getName] in $new_names}]
     set loads {}
     foreach it [$net getITerms] {
