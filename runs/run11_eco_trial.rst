@@ -209,12 +209,13 @@ The patch without the remap is 258 cells, which would break the limit of
 6. Trial C
 ==========
 
-Trial C ran the stage of commits beac613 to 460f406 on run 15's final
+Trial C ran the stage of commits beac613 to bc70dc7 on run 15's final
 database and scan order (the database continued by hand, with 0.000 ns of
-setup WNS), linked as ``build/final`` and ``build/scan``, on four threads.
-It was judged by ``make eco-check``, ``make eco-scan-sim`` and
-``signoff run signoff/sarez_scc_eco.toml --only
-frozen,equiv,electrical,slack,structure --out build/signoff_eco_trial``.
+setup WNS), linked as ``final`` and ``scan`` in the build folder
+``build/c4``, on four threads. It was judged by ``make eco-check``,
+``make eco-scan-sim`` and ``signoff run ... --only
+frozen,equiv,electrical,slack,structure`` on a copy of
+``signoff/sarez_scc_eco.toml`` with ``build/`` replaced by ``build/c4/``.
 
 Trial B missed for two reasons. First, ``map -a`` maps for area alone, and
 on the luma tile's copied adder it chose a ripple carry. The stage now maps
@@ -237,7 +238,10 @@ buffers every net of more than 40 fF on such a path beside its driver. The
 buffering runs first on global-route estimates, which saw only part of the
 detour (-0.904 ns against -1.498 ns extracted), and then on the extracted
 wires after the first detailed route. With the first round alone the worst
-endpoint was +0.041 ns, so the second round is needed.
+endpoint was +0.041 ns, so the second round is needed. A buffer beside a
+wire buffer of the first round is not placed, as it left that wire as long
+as before. One such buffer in an earlier layout held the luma tile at
++0.529 ns.
 
 Run 15's database also showed two faults of the stage. The base carries 30
 antenna violations of its own (it was built without antenna rounds), on
@@ -252,40 +256,42 @@ Item                                Trial B          Trial C, first   Trial C
                                     (run 7)          layout
 ==================================  ===============  ===============  ===============
 Logic cells of the patch            231              222              222
-Gates sized up, wire buffers        not recorded     63, 0            63, 7
-Antenna diodes                      5                1                1
+Gates sized up, wire buffers        not recorded     63, 0            63, 6
+Antenna diodes                      5                1                2
 Added plus moved (eco-check)        238              225              232
-Added, moved (sign-off)             233, 0           not run          231, 0
+Added, moved (sign-off)             233, 0           not run          230, 0
+Nets rerouted (sign-off)            778              not run          804
 Worst patch endpoint, slow (ns)     -1.090           -1.498           +0.275
-Luma, hue gain, rotation (ns)       luma -1.090      -1.498, +0.628,  +0.529, +0.631,
+Luma, hue gain, rotation (ns)       luma -1.090      -1.498, +0.628,  +0.752, +0.632,
                                                      -0.576           +0.275
 Largest fanout on patch nets        10               8                8
-Route stage                         not recorded     837 s            1,292 s
+Route stage                         not recorded     837 s            1,210 s
 ==================================  ===============  ===============  ===============
 
 The first layout's cell figures are from the stage's log. The slack
 figures of trial C are from ``eco_final.tcl`` on the flow's extraction,
 and a timing session on the sign-off command's own SPEF gave the same
-three tile figures. The new flop has +2.719 ns, and the worst
-hold slack on the patch endpoints is +0.39 ns.
+three tile figures. The new flop has +2.718 ns, and the worst
+hold slack on the patch endpoints is +0.38 ns.
 
 ``make eco-check`` passed, with 232 cells added plus moved, no base cell
 moved, the clock cells and the supply wires (197,337 shapes) as in the
 base, one new sink on ``clknet_1_0__leaf_clk_part_105``, and a latency of
-23. ``make eco-scan-sim`` passed on every chain (65 or 66 bits compared
-on each, none wrong), with the new flop in chain 4. The sign-off run took
-80 s and ended with::
+23. ``make eco-scan-sim`` passed on every chain (65 or 66 bits compared on
+each, none wrong), with the new flop in chain 4. The sign-off run took
+71 s and ended with::
 
-    SIGNOFF FAIL sarez_scc_eco (not signed off): 3 passed; failed: slack;
-    open: electrical
+    SIGNOFF PARTIAL sarez_scc_eco (not signed off): 4 passed; open:
+    electrical
 
-Structure, equiv and frozen passed. All 42 timing items of slack passed,
-setup and hold at every corner in both modes (worst setup +0.026 ns at
-``u_blend.tdata[6]``, a base endpoint, and worst hold +0.049 ns), and only
-its pending item failed, because nothing fails under the row
-``sarez_scc_eco:slack`` any more. That row is removed. The electrical check
-found fanout and capacitance within their limits and slew over the limit
-on 9 pins at the slow corner and 4 or 6 at the others (worst
+Structure, equiv, frozen and slack passed. All 42 timing items of slack
+passed, setup and hold at every corner in both modes (worst setup
++0.026 ns at ``u_blend.tdata[6]``, a base endpoint, and worst hold
++0.049 ns). An earlier run of the same checks failed only slack's pending
+item, because nothing failed under the row ``sarez_scc_eco:slack`` any
+more, and that row is removed. The electrical check found fanout and
+capacitance within their limits and slew over the limit on 9 pins at the
+slow corner and 4 or 6 at the others (worst
 ``u_command_fifo.storage[2][15]$_DFFE_PP_/D``, 2.946 ns against 2.507).
 These are run 15's own pins: a timing session on its database reports the
 same 9 pins and values at the slow corner, and no patch net is among them.
@@ -304,18 +310,17 @@ stage. The following are open.
 * The thresholds of the stage (15% relaxation, +0.3 ns, 40 fF) were set on
   run 15's database, whose sum stage had +0.207 ns. The next base keeps
   0.7 ns there, so they should hold, but this was not run.
-* The wire buffer always goes beside the driver. In trial C one of the
-  extracted round's buffers went behind a wire buffer of the first round,
-  whose wire still ran around the SRAM, so it added delay and saved none.
-  A buffer at the far side of the macro, or a copied gate moved to the
-  registers' band, would shorten such a wire instead.
-* The extracted round costs one more detailed route and extraction, 430 s
-  here.
+* A wire buffer goes beside its driver, so the wire around the SRAM stays
+  as long as before and only gets a stronger driver. A copied gate moved
+  to the registers' band, or a buffer at the macro's corner, would shorten
+  it. The rotation tile's +0.275 ns is the least margin of the patch.
+* The extracted round costs one more detailed route and extraction, about
+  350 s here.
 * The random words that guide the cut can miss a change, as trial A showed.
   Nets that read an added register are now safe by construction, but a
   change that adds no register and only moves a long carry would still rest
   on the words, with the sign-off equivalence check as the only guard.
-* ``detailed_route`` reroutes untouched neighbours: 685, 778 and 808 nets
+* ``detailed_route`` reroutes untouched neighbours: 685, 778 and 804 nets
   were rerouted in trials A, B and C. The closing notes' special-net
   method, which holds other wires, was not tried.
 * ``repair_antennas`` crashed on run 7's database, so antenna repair uses
