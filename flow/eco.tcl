@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} continue
   dict set base_status [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
 }
+# Antenna violations that the base brings along stay the base flow's: run 15's database was built without
+# antenna rounds and had 30, and diodes on them would count against the ECO's cells.
+proc antenna_nets {report} {
+  set nets {}
+  set fh [open $report]
+  foreach line [split [read $fh] \n] { if {[regexp {^Net:\s+(\S+)} $line -> net]} { lappend nets $net } }
+  close $fh
+  return $nets
+}
+check_antennas -report_file $out/antennas_base.rpt
+set base_antenna_nets [antenna_nets $out/antennas_base.rpt]
+say "antenna violations of the base: [llength $base_antenna_nets] nets, left to the base"
+
 # The incremental router routes the nets created or changed after it starts, and those alone.
 remove_fillers
 set before [net_terminals]
@@ -169,7 +182,9 @@ foreach chain $chains {
 proc chain_length {chain} { return [lindex [words [lindex $chain 0]] 5] }
 
 # Put a new scan cell into the shortest chain, after the nearest cell of its domain whose successor
-# is of the same domain, so that no lockup latch is needed.
+# is of the same domain, so that no lockup latch is needed. The new cell shares its predecessor's scan
+# enable, so a predecessor whose enable net already has the kit's 8 loads is passed over.
+set fanout_limit 8
 proc stitch {inst domain x y} {
   set lengths [lmap chain $::chains {chain_length $chain}]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -183,6 +198,7 @@ proc stitch {inst domain x y} {
       if {[lindex $this 0] eq "lockup" || [lindex $next 0] eq "lockup"} continue
       if {[lindex $this 1] ne $domain || [lindex $next 1] ne $domain} continue
       set cell [[ord::get_db_block] findInst [lindex $this 0]]
+      if {[sink_count [[$cell findITerm SCE] getNet]] >= $::fanout_limit} continue
       lassign [$cell getLocation] cx cy
       set d [expr {abs([um $cx] - $x) + abs([um $cy] - $y)}]
       if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $k $i] }
@@ -372,6 +388,66 @@ dict for {name state} $base_status {
   if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
+
+# ---- setup on the patch's endpoints ----------------------------------------------------------------------------
+# Every new gate on a path that ends below the target slack on a patch endpoint takes the next size of its
+# family, in a few rounds with fresh placement estimates in between. Base cells are never resized, because
+# the check of moved cells would count them. The target leaves room for the routed wires.
+set endpoint_pins {}
+foreach item $patch_connects { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/[lindex $item 1]"] }
+foreach item $patch_registers { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/D"] }
+if {[llength $endpoint_pins] != [llength $patch_connects] + [llength $patch_registers]} {
+  error "the timer does not find every endpoint of the patch"
+}
+set new_names [lmap inst $added {$inst getName}]
+
+proc endpoint_paths {} {
+  return [find_timing_paths -path_delay max -to $::endpoint_pins -group_path_count [llength $::endpoint_pins] \
+            -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc next_size {inst} {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { return "" }
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family size]} { return "" }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${family}_(\\d+)\$" [$master getName] -> other] || $other <= $size} continue
+      if {[$master getName] in $::DONT_USE_CELLS} continue
+      if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $master] }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc worst_endpoint_slack {} { return [sta::time_sta_ui [[lindex [endpoint_paths] 0] slack]] }
+
+set setup_target 0.3
+estimate_parasitics -placement
+set slack_before [worst_endpoint_slack]
+set sized 0
+set rounds 0
+while {$rounds < 3} {
+  set weak {}
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $setup_target} break
+    foreach pin [[$path path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst getName] ni $new_names || $inst in $weak || [next_size $inst] eq ""} continue
+      lappend weak $inst
+    }
+  }
+  if {![llength $weak]} break
+  foreach inst $weak { $inst swapMaster [next_size $inst] }
+  incr sized [llength $weak]
+  incr rounds
+  estimate_parasitics -placement
+}
+say "new gates sized up for setup: $sized in $rounds rounds, worst patch endpoint [format %.3f $slack_before] ->\
+  [format %.3f [worst_endpoint_slack]] ns on placement estimates"
+detailed_placement
 dict for {name state} $base_status {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
@@ -396,17 +472,137 @@ dict for {name terms} [net_terminals] {
 }
 say "nets touched by the patch: [llength $touched]"
 global_route -end_incremental -allow_congestion
+
+# ---- long wires of the patch ----------------------------------------------------------------------------------
+# Placement estimates miss the detours around the macros: in trial C's first layout a nand3b_1 in the luma
+# channel drove 640 um of wire around its SRAM to the band of value registers, at 1.64 ns. A net with more
+# than 40 fF of wire on a patch path below the target slack gets a buffer beside its driver, which takes the
+# net's loads (only the new ones and the patch's sink pins where the driver is a base cell). This runs on
+# global-route estimates, and again on extracted wires after the first detailed route, because the estimates
+# came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop 10 cells short of the ECO's
+# limit, which leaves room for antenna diodes.
+set wire_limit 0.04
+set sink_pins [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]
+set buffered 0
+proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]] }
+
+# Returns the number of buffers, whose nets it routes globally; the caller runs the detailed route.
+proc buffer_long_wires {} {
+  global block new_names sink_pins buffered added base_status touched
+  set budget [expr {$::env(ECO_CELL_LIMIT) - 10 - [llength $added]}]
+  set long [dict create]
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [wire_load $net] > $::wire_limit} { dict set long [get_full_name $net] $net }
+    }
+  }
+  global_route -start_incremental
+  set before [net_terminals]
+  set count 0
+  dict for {name sta_net} $long {
+    if {$count >= $budget} {
+      say "long wire: no buffer left for $name and the rest of the [dict size $long] nets"
+      break
+    }
+    set wire [wire_load $sta_net]
+    set net [sta::sta_to_db_net $sta_net]
+    set driver [[$net getFirstOutput] getInst]
+    # A second buffer beside a wire buffer leaves the wire as long as before.
+    if {[string match eco_wire_buffer_* [$driver getName]]} continue
+    set own_driver [expr {[$driver getName] in $new_names}]
+    set loads {}
+    foreach it [$net getITerms] {
+      if {![$it isInputSignal]} continue
+      set load [$it getInst]
+      if {$own_driver || [$load getName] in $new_names || "[$load getName]/[[$it getMTerm] getName]" in $sink_pins} {
+        lappend loads $it
+      }
+    }
+    if {![llength $loads]} continue
+    set buffer [add_cell [expr {$wire > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}] eco_wire_buffer_$buffered]
+    set output [new_net eco_wire_net_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach it $loads { $it disconnect; $it connect $output }
+    lassign [$driver getLocation] x y
+    place_at $buffer [um $x] [um $y]
+    lappend new_names [$buffer getName]
+    say "long wire: [$net getName], [format %.3f $wire] pF, [llength $loads] loads behind [[$buffer getMaster] getName]"
+    incr buffered
+    incr count
+  }
+  if {$count} {
+    dict for {name state} $base_status {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    dict for {name state} $base_status {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
+    }
+    global_connect
+    dict for {name terms} [net_terminals] {
+      if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend touched $name
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return $count
+}
+
+estimate_parasitics -global_routing
+set slack_estimated [worst_endpoint_slack]
+set placed [buffer_long_wires]
+estimate_parasitics -global_routing
+say "wire buffers on global-route estimates: $placed, worst patch endpoint [format %.3f $slack_estimated] ->\
+  [format %.3f [worst_endpoint_slack]] ns"
+
 set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
 detailed_route {*}$route_args
+
+file mkdir $out/extracted
+write_extracted {slow fast} $out/extracted
+read_extracted {slow fast} $out/extracted
+set slack_extracted [worst_endpoint_slack]
+set placed [buffer_long_wires]
+if {$placed} { detailed_route {*}$route_args }
+say "wire buffers on extracted wires: $placed, worst patch endpoint before them [format %.3f $slack_extracted] ns"
+file delete -force $out/extracted
 
 # ---- antennas -------------------------------------------------------------------------------------------------
 # repair_antennas crashed on this database (in its diode placement), in this session and in a fresh one,
 # so a diode goes beside each gate pin over the ratio and its net is routed again like the patch
 # (place_antenna_diodes in flow/lib.tcl, shared with the stages after routing).
+# Only the violations that the base does not have are repaired, from a copy of the report with their nets.
+proc own_antenna_report {report own} {
+  set keep 0
+  set count 0
+  set fh [open $report]
+  set lines {}
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set keep [expr {$net ni $::base_antenna_nets || $net in $::touched}]
+      incr count $keep
+    }
+    if {$keep} { lappend lines $line }
+  }
+  close $fh
+  set fh [open $own w]
+  puts $fh [join $lines \n]
+  close $fh
+  return $count
+}
 set diodes {}
 for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   if {![check_antennas -report_file $out/antennas_$round.rpt]} break
-  set fresh [place_antenna_diodes $out/antennas_$round.rpt eco_antenna]
+  if {![own_antenna_report $out/antennas_$round.rpt $out/antennas_own_$round.rpt]} break
+  set fresh [place_antenna_diodes $out/antennas_own_$round.rpt eco_antenna]
   lappend added {*}$fresh
   lappend diodes {*}$fresh
   foreach diode $fresh { lappend touched [[[$diode findITerm A] getNet] getName] }
@@ -414,8 +610,10 @@ for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   detailed_route {*}$route_args
 }
 set antennas [check_antennas -report_file $out/antennas.rpt]
+set own_antennas [own_antenna_report $out/antennas.rpt $out/antennas_own.rpt]
 set markers [detailed_route_num_drvs]
-say "antenna diodes [llength $diodes], antenna violations left $antennas, router markers $markers"
+say "antenna diodes [llength $diodes], antenna violations left $antennas ($own_antennas not the base's),\
+  router markers $markers"
 set new_names [lmap inst $added {$inst getName}]
 set touched [lsort -unique $touched]
 
