@@ -263,6 +263,9 @@ F13    The stage table names the ring region and the anchored registers.        
 F14    The shift session runs in the first route_eco round only, so the second   74476a8
        round judges its nets on extracted wires. After the last round only the
        report and the sign-off command see them.
+F2     Run 16's final layout fills 48.2%, 55.3% and 36.4% of the channel's     d390ec7
+       rows in grade_rotation, grade_hue_gain and grade_luma_gain
+       (``make layout-check``).
 F15    Each route_eco round repairs setup under a 0.01 ns margin and hold        b301f0e
        misses on extracted wires, after the shift session's hold buffers.
 =====  ========================================================================  ========

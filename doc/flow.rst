@@ -211,9 +211,9 @@ abstract-trial          the abstract in a small chip:    a TopMetal2 obstruction
                         TopVia2 on every supply strap,   block
                         seven wires routed to its pins
 xcheck                  no unknown output after reset    resets held off
-provision-check         ECO provision: sum-stage slack,  slack, density, leaf room and a section
-                        grading channel density and      damaged in copies of the report
-                        clock leaf room, final database
+provision-check         ECO provision: sum-stage slack   slack, leaf room and a section damaged
+                        and clock leaf room of the       in copies of the report
+                        grading tiles, final database
 ======================  ===============================  =========================================
 
 ``make clock-check`` measures every ``pix_clk`` sink, SRAM clock pins

@@ -655,8 +655,8 @@ one clock leaf in each of those tiles with fewer than 8 sinks.
 The flow times the sum-stage registers with 0.95 ns of setup uncertainty in
 place of the SDC's 0.2 ns (the 0.7 ns plus 0.05 ns of repair margin), so that
 every repair works to that slack. Sign-off and the hand-off SDC keep the
-SDC's own uncertainty. ``make provision-check`` measures the three figures on
-the final database.
+SDC's own uncertainty. On the final database ``make provision-check``
+measures the slack and the leaves, and ``make layout-check`` the density.
 
 10.1 ECO change
 ---------------

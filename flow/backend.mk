@@ -125,7 +125,8 @@ gds-check-selftest: final
 	@if klayout -zz -r scripts/check_gds_layers.py -rd gds=$(FINAL_GDS) -rd selftest=1; then \
 	  echo "GDS check passed a TopMetal2 shape"; exit 1; else echo "GDS check fails on a TopMetal2 shape: good"; fi
 
-# ECO provision of the grading tiles on the final database; the selftest damages copies of its report.
+# ECO provision of the grading tiles on the final database (sum-stage slack, clock leaf room; their density is
+# layout-check's); the selftest damages copies of its report.
 PROVISION_REPORT := $(BUILD)/final/path_groups.txt
 provision-check: final
 	@REPORT_STAGE=final $(OR) flow/report_paths.tcl > $(BUILD)/final/path_report.log 2>&1 || \
@@ -137,10 +138,9 @@ provision-check-selftest:
 	@mkdir -p $(BUILD)/provision_selftest
 	@cd $(BUILD)/provision_selftest && \
 	  awk '$$1 == "grading_tile_sum" { $$2 = "0.650" } { print }' $(abspath $(PROVISION_REPORT)) > slack.txt && \
-	  awk '$$1 == "grade_hue_gain" && NF == 4 && $$4 ~ /\./ { $$4 = "0.612" } { print }' $(abspath $(PROVISION_REPORT)) > density.txt && \
 	  awk '$$1 == "grade_luma_gain" && NF == 4 && $$4 !~ /\./ { $$3 = "0" } { print }' $(abspath $(PROVISION_REPORT)) > leaves.txt && \
 	  awk '/^tile .*leaf_nets/ { exit } { print }' $(abspath $(PROVISION_REPORT)) > section.txt && \
-	  for damaged in slack density leaves section; do \
+	  for damaged in slack leaves section; do \
 	    if python3 $(CURDIR)/scripts/check_provision.py $$damaged.txt > $$damaged.log 2>&1; then \
 	      echo "check_provision accepted the damaged report $$damaged.txt"; exit 1; fi; \
 	    echo "$$damaged: $$(tail -n 1 $$damaged.log)"; \

@@ -27,6 +27,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 14     fe7a7f8     14        clock      41,981       -0.602     -2.874     +0.102    0      0            2,224,320 (53.5%)
                              balance
 15     88e00f1     14        final      42,297       0.000      0.000      +0.049    0      0            2,224,320 (53.8%)
+16     d390ec7     14        final      42,253       0.000      0.000      +0.050    0      0            2,224,320 (53.7%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -47,7 +48,11 @@ final database. Run 15 ran run 14's flow with a local settings file that
 leaves out the tree's wide-wire rule, and stopped at the same place
 (DRT-0352), in the antenna rounds after the repair. It was then continued
 by hand with the antenna rounds set to 0, to a final database with 30
-antenna violations, which the sign-off command has not judged.
+antenna violations, which the sign-off command has not judged. Run 16 is
+the release run: its stages were remade in one checkout as the fixes after
+routing landed, from e8bebd3 to d390ec7, and ``make signoff RECORD=1`` ran
+at d390ec7 with every stage up to date. The sign-off command passed the
+base revision, and its figures are in ``signoff.csv``.
 
 The records are:
 
@@ -84,3 +89,6 @@ The records are:
 * ``run11_eco_trial.rst``: the ECO stage on run 7's routed database, two
   trials, the equivalence miss of the first and its fix, and the misses
   inherited from run 7.
+* ``run16_closure.rst``: the release run, the faults of the repairs after
+  routing that it found and their fixes, the trials on earlier balanced
+  databases, and both revisions' sign-off verdicts.

@@ -3,12 +3,11 @@
 # check_provision.py : ECO provision of the grading tiles
 # ============================================================================
 """Checks the path report of flow/report_paths.tcl against the ECO provision: setup slack of the
-grading tiles' final sum stage, placement density of their channels, and clock leaves with room
-for a new register in each of them."""
+grading tiles' final sum stage and clock leaves with room for a new register in each of them.
+The channels' density over their rows, as the specification defines it, is layout-check's."""
 import sys
 
 SUM_SLACK_NS = 0.7
-DENSITY_LIMIT = 0.60
 GRADING_TILES = ("grade_rotation", "grade_hue_gain", "grade_luma_gain")
 
 
@@ -41,7 +40,7 @@ def main():
         sys.exit("usage: check_provision.py path_groups.txt")
     path = sys.argv[1]
     found = sections(path)
-    for name in ("group:slack_ns", "tile:channel_um2", "tile:leaf_nets"):
+    for name in ("group:slack_ns", "tile:leaf_nets"):
         if name not in found:
             sys.exit(f"{path}: section {name.split(':')[1]} missing")
 
@@ -51,11 +50,8 @@ def main():
     if slack < SUM_SLACK_NS:
         failures.append(f"sum stage slack {slack:.3f} ns")
     for tile in GRADING_TILES:
-        density = number(found["tile:channel_um2"], tile, "density", path)
         room = number(found["tile:leaf_nets"], tile, "with_room", path)
-        print(f"{tile:16s} density {density:.3f} (under {DENSITY_LIMIT}), leaves with room {room:.0f}")
-        if density >= DENSITY_LIMIT:
-            failures.append(f"{tile} density {density:.3f}")
+        print(f"{tile:16s} clock leaves with room {room:.0f}")
         if room < 1:
             failures.append(f"{tile} has no clock leaf with room")
 
