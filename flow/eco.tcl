@@ -470,7 +470,15 @@ dict for {name terms} [net_terminals] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend touched $name
 }
-say "nets touched by the patch: [llength $touched]"
+
+# The router breaks the upper tree's kept wide wires when it works round them (seven of those nets were left
+# open by run 16's first ECO), so they are routed afresh under their rule, as in the repairs after routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in $touched} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend touched [$net getName]
+}
+say "nets touched by the patch, with the wide-wire nets: [llength $touched]"
 global_route -end_incremental -allow_congestion
 
 # ---- long wires of the patch ----------------------------------------------------------------------------------
