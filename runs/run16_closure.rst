@@ -168,7 +168,30 @@ The project's own steps (scan shift, reset check, clock tree, layout
 targets, GDS layers, views, abstract trial and ECO provision, each with its
 selftest) all passed, so the base revision is signed off.
 
-ECO_SECTION
+4.1 ECO revision, first build
+-----------------------------
+
+The ECO stage then ran on the base's final database at d390ec7. It added
+224 cells (222 logic cells after the delay remap, the flop and the tie),
+removed 283 dead cells, moved no base cell and touched 428 nets. ``make
+eco-check`` and the ECO scan shift passed. The sign-off command ended
+with::
+
+    SIGNOFF FAIL sarez_scc_eco (not signed off): 25 passed; failed:
+    routing, drc, lvs, parasitics, slack
+
+All five failures come from one fault. The ECO's detailed route broke the
+kept wide wires of seven upper-tree clock nets (clk_trunk_2,
+clk_upper_node_1, clk_upper_node_2 and four more), as the repairs after
+routing did before they routed those nets afresh. The breaks left opens
+(routing, LVS), Metal4 and Metal5 stubs under the minimum area (8 and 7 DRC
+markers), nets with partial parasitics, and a capture clock 0.19 ns early
+at ``u_table_port.response_data[23]``, which missed setup by 0.018 ns.
+``[frozen]`` passed with 0 changes to the clock tree's cells, and the goals
+passed with 227 cells added plus moved. The ECO stage now routes the
+wide-wire nets afresh under their rule (commit 60db532).
+
+ECO_SECTION2
 
 5. Open points
 ==============

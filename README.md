@@ -68,8 +68,26 @@ sign-off command's report or the named project check.
 
 ## Open items
 
-The list `signoff/pending` holds the project's own open rows by name. Each
-revision's misses stand there under its name. OPEN_ITEMS
+Each miss of a revision stands in `signoff/pending` under the revision's
+name, with its figure and cause. The base revision has none. ECO_PENDING
+
+The following weaknesses are known and are not misses of a target.
+
+* The release build was made stage by stage in one checkout as the last
+  fixes after routing landed, not in one uninterrupted run; its stage keys
+  equal the release commit's (`runs/run16_closure.rst`).
+* The `route_eco` stage's own report includes the extra setup uncertainty
+  that it gives an endpoint it retries, so it can read up to 0.15 ns low
+  there. The final stage and the sign-off command read the SDC as it is.
+* The repair rounds after routing estimate the nets they change by
+  placement, which runs straight across the SRAMs. The shift session and the
+  `route_eco` rounds use the global route's estimates.
+* The last surviving control mutant is proven to leave the ports unchanged
+  only under the specification's reset rules (`make formal`,
+  `runs/run10_mutant_survivors.rst`). The sign-off command's own proof
+  counts it as a survivor, and its mutants check passes.
+* Findings F5, F7, F8 and F10 of the floorplan review remain open
+  (`doc/design_review.rst` section 3), all of low severity.
 
 ## Layout of the repository
 
