@@ -75,21 +75,26 @@ front of every pin name. For flat timing the chip links the block's netlist
 and reads the SPEF of each corner once for each copy
 (``read_spef -path INSTANCE``).
 
-The views of run 7 were read back as follows. OpenROAD reads the LEF (class
-BLOCK, 108 pins) and the three models (106 signal pins and two ``pg_pin``
-each), and Yosys reads the models. OpenSTA, given the netlist, the SPEF and
-each SDC, gives sign-off's worst slacks of run 7 again, -0.105 ns of setup
-in func at the slow corner and -0.015 ns of hold in shift at the fast
-corner.
+The base views of run 16, the release build, were read back as follows.
+OpenROAD reads the LEF (class BLOCK, 2139.84 by 1069.74 um, 108 pins) and
+the three models, and Yosys reads each model with 106 signal pins. Each
+model has the two ``pg_pin``. OpenSTA, given the kit's cell and SRAM models
+of one corner, the netlist, that corner's SPEF and the SDC of one mode, was
+run once for each mode and corner. It gives a worst setup slack of
++0.095 ns in func at the slow corner and a worst hold slack of +0.050 ns in
+both modes at the fast corner, with no negative slack in any of the six
+runs. These are the worst slacks that the sign-off command reports for run
+16's base revision, whose verdict is SIGNOFF PASS.
 
 ``make views-check`` compares the LEF's pins with the netlist, the
 models and the pin settings, and checks the obstructions, the supply pins
-and the order of the corners in the models. Run 7's views pass it.
-``make abstract-trial`` places the abstract 130 um inside a small die,
-crosses it with TopMetal2 straps 5 um wide at a 60 um pitch, and routes
-seven chip wires from the die edge to block pins on all four edges. With
-run 7's abstract, pdngen joined all 82 supply straps by TopVia2, and the
-router finished with no marker.
+and the order of the corners in the models. Run 16's views pass it, and its
+selftest fails on damaged views as it should. ``make abstract-trial`` places
+the abstract 130 um inside a small die, crosses it with TopMetal2 straps
+5 um wide at a 60 um pitch, and routes seven chip wires from the die edge
+to block pins on all four edges. With run 16's abstract, pdngen joined all
+82 supply straps by TopVia2, and the router finished with no marker. Both
+checks were run by the release run's ``make signoff``.
 
 The GDS is the final stage's file, copied. Its top cell is ``sarez_scc``,
 with its origin at the lower left corner of the outline, as the LEF's
@@ -107,8 +112,8 @@ block's lower left corner along its edge. Every pin is 0.2 um wide and lies
 on the die edge, 0.72 um deep (1.0 um for ``pix_clk`` and ``pix_rst_n``).
 The order is the pin placer's, not that of the bus bits, so the abutting
 blocks must take it from this table or from the LEF. The table is generated
-by ``scripts/pin_table.py`` from the abstract of run 7 (``make pin-table``)
-and is not edited by hand.
+by ``scripts/pin_table.py`` from the abstract of run 16 (``make pin-table``)
+and is not edited by hand. It is the same as the table of run 7's abstract.
 
 .. pin-table-begin
 
@@ -230,11 +235,12 @@ diffusion area (outputs) of the cells on its net inside the block, summed
 from the kit's cell LEF. The LEF states no partial metal area, so the chip's
 antenna check counts the block's gates and diffusion but not the block's
 own metal on the net, which the block's own check covers. In the trial of
-section 2, a 130 um chip wire on Metal3 into ``s_axis_tdata[0]`` reached an
-antenna ratio of 238 against the limit of 200, and one on Metal2 into
-``ring_in_data[0]`` 237. The chip's antenna repair must therefore treat the
-block's inputs like any other gate. The same check passed on an abstract
-without the areas.
+section 2 on run 16's abstract, a 130 um chip wire on Metal3 into
+``s_axis_tdata[0]`` reached an antenna ratio of 238 against the limit of
+200. The wire on Metal2 into ``ring_in_data[0]``, which reached 237 on run
+7's abstract, passes on run 16's. The chip's antenna repair must therefore
+treat the block's inputs like any other gate. The same check passed on an
+abstract without the areas.
 
 ``s_axis_tdata[31:30]`` are not read and have no antenna area.
 ``m_axis_tdata[31:30]`` are tied low.
@@ -248,24 +254,26 @@ balanced tree reaches every register and SRAM clock pin. ``ring_clk`` enters
 on the north edge and its tree stays local to the ring node. The two clocks
 are asynchronous.
 
-The insertion delays of run 7 are given in the following table. The mean
+The insertion delays of run 16 are given in the following table. The mean
 register arrival is the mean, over the registers, of each register's early
-and late arrival. The clock-tree-path figures are the models' earliest and
-latest arrivals (rising edge). The clock check's figures include the SRAM
-clock pins.
+and late arrival, as the views' ``clock_*.txt`` state it. The
+clock-tree-path figures are the models' earliest and latest arrivals
+(rising edge). The clock check's figures (``make clock-check`` on the final
+database, 3302 sinks) include the SRAM clock pins.
 
 ======  ==============  ===============  ================  ===================  ==============
 Corner  pix_clk mean    pix_clk model    pix_clk latest    pix_clk skew         ring_clk mean
         arrival (ns)    min, max (ns)    (clock check)     (clock check)        arrival (ns)
 ======  ==============  ===============  ================  ===================  ==============
-slow    2.521           2.006, 2.966     3.169             0.959                0.774
-typ     1.611           1.289, 1.976     2.108             0.687                0.509
-fast    1.111           0.906, 1.439     1.531             0.533                0.351
+slow    2.041           1.742, 2.193     2.358             0.450                0.793
+typ     1.300           1.119, 1.397     1.501             0.279                0.504
+fast    0.882           0.771, 0.964     1.032             0.193                0.332
 ======  ==============  ===============  ================  ===================  ==============
 
 The specification limits the insertion delay to 3.0 ns and the skew to
-0.6 ns. Run 7 misses both at the slow corner and the skew at the typical
-corner.
+0.6 ns. Run 16 meets both at every corner. The sign-off command's own skew
+figure for run 16, taken over its own set of clock pins and with its
+driver on the clock port, is 0.591 ns, which leaves little of the limit.
 
 The port budgets of section 5 count from the mean register arrival, not
 from the clock pin. The chip's spine must therefore clock the registers of
@@ -273,8 +281,8 @@ the upstream mixer and of the keyer that face the block at the block's mean
 arrival after the edge at its ``pix_clk`` pin, at each corner. For the chip's
 tree the ``pix_clk`` pin is a sink whose insertion delay is that mean
 arrival. Any difference counts against the port budgets one for one. A spine
-balanced to the pin instead would clock the mixer about 2.5 ns early at the
-slow corner, and the input hold of up to 1.85 ns that the slow model states
+balanced to the pin instead would clock the mixer about 2.0 ns early at the
+slow corner, and the input hold of up to 1.15 ns that the slow model states
 at ``s_axis_*`` would then be missed. The ring budgets are wide enough that
 the ring spine needs no balance to the block.
 
@@ -294,21 +302,22 @@ ring_out_*             ring_clk     20 ns       output delay, 20 fF load
 test and reset pins    their clock  25%         of the clock period
 =====================  ===========  ==========  ==================================
 
-The models of run 7 give the following figures at the pins, counted from the
-clock edge at the block's clock pin. Each range covers the pins of the group
-and both edges. The clock-to-output figures are taken at the budget's load.
+The models of run 16 give the following figures at the pins, counted from
+the clock edge at the block's clock pin. Each range covers the pins of the
+group that have arcs, and both edges. The clock-to-output figures are
+interpolated in each arc's load table at the budget's load.
 A negative setup lets the data arrive after the edge at the pin, because the
 block's registers are clocked later by the insertion delay.
 
 ====================  =========================  ===============  ===============  ===============
 Ports                 Figure (ns)                slow             typ              fast
 ====================  =========================  ===============  ===============  ===============
-s_axis_*              setup                      -1.74 to -1.19   -1.18 to -0.83   -0.88 to -0.63
-s_axis_*              hold                       1.27 to 1.85     0.88 to 1.24     0.66 to 0.91
-m_axis_*              clock to output, 40 fF     3.03 to 3.35     1.93 to 2.11     1.33 to 1.47
-ring_in_*             setup                      -0.22 to 0.31    -0.17 to 0.16    -0.13 to 0.09
-ring_in_*             hold                       -0.20 to 0.33    -0.10 to 0.23    -0.05 to 0.17
-ring_out_*            clock to output, 20 fF     1.35 to 1.47     0.86 to 0.94     0.58 to 0.63
+s_axis_*              setup                      -1.07 to -0.80   -0.70 to -0.56   -0.48 to -0.41
+s_axis_*              hold                       0.88 to 1.15     0.60 to 0.74     0.43 to 0.51
+m_axis_*              clock to output, 40 fF     2.62 to 3.27     1.64 to 2.05     1.09 to 1.36
+ring_in_*             setup                      -0.28 to 0.20    -0.20 to 0.06    -0.14 to 0.00
+ring_in_*             hold                       -0.12 to 0.38    -0.01 to 0.26    0.03 to 0.18
+ring_out_*            clock to output, 20 fF     1.56 to 1.84     0.96 to 1.13     0.62 to 0.72
 ====================  =========================  ===============  ===============  ===============
 
 The reset pins carry only setup arcs, those of the first stages of the
@@ -389,10 +398,12 @@ on the tables in the Sarez-SCC block specification, section 2.3.
 =======
 
 Full scan runs in six chains, ``scan_in[5:0]`` to ``scan_out[5:0]``, of 594
-to 595 flops each (run 7), shifted on ``pix_clk`` at 25 MHz with
-``test_mode`` and ``scan_en`` high. ``test_mode`` also selects ``pix_clk``
-for the ring domain and bypasses the reset synchronizers. In functional
-operation both test pins must be tied low.
+to 595 flops each in run 16 (595 in chains 0 and 1, 594 in chains 2 to 5),
+shifted on ``pix_clk`` at 25 MHz with ``test_mode`` and ``scan_en`` high.
+``test_mode`` also selects ``pix_clk`` for the ring domain and bypasses the
+reset synchronizers. In functional operation both test pins must be tied
+low. A pattern shifted through each chain of run 16's final netlist, with
+its SDF delays, came out unchanged.
 
 After a scan test, ``test_mode`` and ``scan_en`` must be low before the
 resets are released, and both resets must then be asserted together for the
@@ -415,9 +426,9 @@ trial of section 2 every strap was joined.
 
 The static IR drop inside the block must stay within the specification's 3%
 per rail, which is shared with the chip's own grid. With ideal supplies on
-every TopMetal1 strap, the block's own drop at the workload's power was
-0.08% on VDD and 0.05% on VSS in run 7, so almost all of the budget is left
-to the chip's grid down to the straps. The block's figure does not include
+every TopMetal1 strap, the block's own drop at the workload's power
+(52.5 mW) was 0.047% on VDD and 0.046% on VSS in run 16's sign-off, so
+almost all of the budget is left to the chip's grid down to the straps. The block's figure does not include
 the drop along each strap between the chip's TopMetal2 crossings, which only
 the chip's analysis with its real grid shows.
 
@@ -427,19 +438,20 @@ the chip's analysis with its real grid shows.
 The block carries no metal fill. The chip's fill step fills the block's area
 on every metal, as on the rest of the die, and the kit's density rules,
 which the block's sign-off DRC leaves out, are met only after that fill. The
-block's own density, read from the GDS of run 7 with KLayout, and the kit's
+block's own density, read from the GDS of run 16 with KLayout (drawing
+shapes of the flattened layout, merged, over the outline), and the kit's
 rules are given in the following table.
 
 ==========  ===========  ==================  =====================
 Layer       Block (%)    Kit, global (%)     Kit, 800 um window (%)
 ==========  ===========  ==================  =====================
-Activ       33.3         35 to 55            25 to 65
-GatPoly     23.6         at least 15
-Metal1      26.2         35 to 60            25 to 75
-Metal2      14.8         35 to 60            25 to 75
-Metal3      19.0         35 to 60            25 to 75
-Metal4      14.2         35 to 60            25 to 75
-Metal5      16.3         35 to 60            25 to 75
+Activ       32.9         35 to 55            25 to 65
+GatPoly     23.8         at least 15
+Metal1      25.7         35 to 60            25 to 75
+Metal2      15.1         35 to 60            25 to 75
+Metal3      19.5         35 to 60            25 to 75
+Metal4      14.5         35 to 60            25 to 75
+Metal5      16.8         35 to 60            25 to 75
 TopMetal1   19.2         25 to 70
 TopMetal2   0            25 to 70
 ==========  ===========  ==================  =====================
@@ -447,26 +459,25 @@ TopMetal2   0            25 to 70
 On Metal2 to Metal5 the block's average lies below even the window minimum,
 so the fill inside its area will be dense. Fill adds coupling capacitance
 that the block's extraction did not include. The sensitivity was measured on
-run 7's views in OpenSTA, with the capacitance of every net in the SPEF
-raised by 5% and by 10%. The setup figures are given in the following table
-(func mode, slow corner).
+run 16's base views in OpenSTA, with every capacitance in the SPEF raised by
+5% and by 10% (the SPEF's capacitance unit scaled). The setup figures are
+given in the following table (func mode, slow corner).
 
-=========================  ===============  ===============
-Wire capacitance           Setup WNS (ns)   Setup TNS (ns)
-=========================  ===============  ===============
-as extracted (slow)        -0.105           -0.18
-5% more                    -0.224           -0.96
-10% more                   -0.343           -2.87
-=========================  ===============  ===============
+=========================  ==================  ===============
+Wire capacitance           Worst setup (ns)    Setup TNS (ns)
+=========================  ==================  ===============
+as extracted (slow)        +0.095              0
+5% more                    -0.056              -0.10
+10% more                   -0.209              -1.47
+=========================  ==================  ===============
 
-About 0.12 ns of setup is lost for every 5% of added wire capacitance, and
-no margin stands against it. The block already misses setup by 0.105 ns at
-the slow corner, and the 12% of the slow SPEF and the 5% late net derate
-stand for process spread, not for fill. The chip must therefore extract the
-block's area with its fill in place and time the block flat on that
-extraction. At the fast corner the same increases moved the worst hold from
-+0.040 ns to +0.046 and +0.044 ns in func, and from -0.015 ns to -0.016 and
--0.017 ns in shift.
+About 0.15 ns of setup is lost for every 5% of added wire capacitance, and
+the block's margin of 0.095 ns at the slow corner is used up by about 3%.
+The 12% of the slow SPEF and the 5% late net derate stand for process
+spread, not for fill. The chip must therefore extract the block's area with
+its fill in place and time the block flat on that extraction. At the fast
+corner the same increases moved the worst hold from +0.050 ns to +0.049 ns
+in both modes.
 
 11. Revisions
 =============
@@ -492,23 +503,25 @@ VIEWS_GDS      the database's name with .gds    the same rule
 VIEWS_FROM     final                            the make target that builds that database
 =============  ===============================  ===============================================
 
-The folder of the ECO revision was written once from run 7's database to
-test the variables. No ECO database exists yet, so no ECO view has been
-built or read.
+The release run builds the ECO revision on run 16's base database after the
+base revision's sign-off. Its views did not yet exist when these notes were
+updated, so every figure in these notes is the base revision's, and no ECO
+view has been read back.
 
 12. Open points
 ===============
 
-The open points of the hand-off, run 7's misses among them, are listed in
-the following table.
+The open points of the hand-off of run 16 are listed in the following
+table.
 
 ===============================  =====================================================================
 Point                            State
 ===============================  =====================================================================
-block sign-off                   not signed off, with setup -0.105 ns (slow), shift hold -0.015 ns
-                                 (fast), clock insertion 3.169 ns and skew 0.959 ns (slow), clock slew
-                                 and one fanout miss
-metal fill                       no setup margin for it (section 10)
+block sign-off                   base revision SIGNOFF PASS (setup +0.095 ns slow, hold +0.050 ns
+                                 fast); ECO revision not yet judged when these notes were updated
+ECO views                        not read back (section 11)
+metal fill                       +0.095 ns of setup, used up by about 3% more wire capacitance
+                                 (section 10)
 shift timing                     flat only, no shift-mode model
 LEF antenna areas                gate and diffusion only, no partial metal area
 IR drop                          block figure with ideal straps, chip grid not analysed
