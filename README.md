@@ -88,12 +88,12 @@ measured figure and the run that measured it.
 | Uncertainty, 5% derates, I/O budgets | as specified | constraints pass `sdc`, `constrained`, `exceptions` | run 7 |
 | Throughput | 1.0 pixel per clock | 1.0 | bench, workload run |
 | Latency, fixed | at most 24 cycles | 23 on every pixel of every run | bench |
-| Clock insertion delay | at most 3.0 ns | 2.122 ns (slow), 1.344 (typical), 0.908 (fast); run 7: 3.169 (slow) | run 14, clock check on the balanced routed database, before repair |
-| Clock skew | at most 0.6 ns | 0.435 ns (slow), 0.276 (typical), 0.179 (fast); run 7: 0.959 (slow) | run 14, clock check on the balanced routed database, before repair |
+| Clock insertion delay | at most 3.0 ns | 2.358 ns (slow), 1.501 (typical), 1.032 (fast); run 7: 3.169 (slow) | run 16, clock check on the final database |
+| Clock skew | at most 0.6 ns | 0.450 ns (slow), 0.279 (typical), 0.193 (fast); run 7: 0.959 (slow) | run 16, clock check on the final database |
 | Outline | 2:1, 50% starting utilization | die 2139.84 x 1069.74 um, 50.1% at floorplan, 55.3% routed | run 7, layout check |
 | Pin edges, macro orientation, layers | as specified | pass; no TopMetal2 shape | run 7, layout and GDS checks, sign-off routing |
-| Static IR drop | at most 3% per rail | 0.08% (VDD), 0.05% (VSS) from the TopMetal1 pins | run 7, sign-off ir |
-| Full scan, six balanced chains | six chains within one flop | 594 to 595 flops, every chain shifts | run 7, scan shift |
+| Static IR drop | at most 3% per rail | 0.047% (VDD), 0.046% (VSS) from the TopMetal1 pins | run 16, sign-off ir |
+| Full scan, six balanced chains | six chains within one flop | 594 to 595 flops, every chain shifts | run 16, scan shift |
 | Size | about 31,000 cells | 30,902 without ABC buffers (38,956 with them) | frozen RTL, synthesis |
 | Grading channel density | below 60% on the routed layout, over the channel's rows | 37% to 53% | run 15 continued by hand (88e00f1 with local settings), path report on the final database |
 | SRAM read path slack | at least 0 | +0.824 ns; run 7: +0.305 | run 15 continued by hand, path report on the final database |
