@@ -503,10 +503,28 @@ VIEWS_GDS      the database's name with .gds    the same rule
 VIEWS_FROM     final                            the make target that builds that database
 =============  ===============================  ===============================================
 
-The release run builds the ECO revision on run 16's base database after the
-base revision's sign-off. Its views did not yet exist when these notes were
-updated, so every figure in these notes is the base revision's, and no ECO
-view has been read back.
+Every figure in sections 2 to 10 is the base revision's. Run 16's ECO
+revision was built by the release run on the base revision's final
+database, and its views were written. Its abstract is the same file as the
+base's. The ECO views must not be taken. In their SPEF, seven nets of the
+upper clock tree reach only part of their loads, and the sign-off command's
+parasitics check fails on the same seven nets at every corner. The nets are
+those driven by ``clk_trunk_buffer_2``, ``clk_upper_buffer_upper_west``,
+``clk_upper_buffer_node_1``, ``clk_upper_buffer_node_2``,
+``clk_band_buffer_band_1_west``, ``clk_channel_buffer_end_1_north`` and
+``clk_channel_buffer_end_2_north``. The ECO flow left them open or partly
+unrouted, although its router reported no marker, and the ECO's own checks,
+which compare the tree's cells and sinks with the base's, do not see it.
+
+With the missing wires counted as ideal, the ECO models place the mean
+``pix_clk`` arrival 0.086 ns earlier than the base's at the slow corner
+(1.955 against 2.041 ns). OpenSTA on the ECO views, run as in section 2,
+gives a worst setup slack of -0.018 ns in func at the slow corner at
+``u_table_port.response_data[23]``, outside the patch, and the sign-off
+command reports the same miss. The sign-off command also finds the seven
+nets open in its routing and LVS checks, with 15 minimum-area violations on
+Metal4 and Metal5 on the same nets. The ECO revision is therefore not
+signed off, and its views serve only to locate the fault.
 
 12. Open points
 ===============
@@ -518,8 +536,9 @@ table.
 Point                            State
 ===============================  =====================================================================
 block sign-off                   base revision SIGNOFF PASS (setup +0.095 ns slow, hold +0.050 ns
-                                 fast); ECO revision not yet judged when these notes were updated
-ECO views                        not read back (section 11)
+                                 fast); ECO revision fails on seven open clock nets (section 11)
+ECO views                        not to be taken: seven upper clock-tree nets open or partly
+                                 unrouted, setup -0.018 ns (slow), section 11
 metal fill                       +0.095 ns of setup, used up by about 3% more wire capacitance
                                  (section 10)
 shift timing                     flat only, no shift-mode model
