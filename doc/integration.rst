@@ -84,7 +84,8 @@ run once for each mode and corner. It gives a worst setup slack of
 +0.095 ns in func at the slow corner and a worst hold slack of +0.050 ns in
 both modes at the fast corner, with no negative slack in any of the six
 runs. These are the worst slacks that the sign-off command reports for run
-16's base revision, whose verdict is SIGNOFF PASS.
+16's base revision, whose verdict is SIGNOFF PASS. The SPEF annotates every
+net of the netlist except those of the two unread inputs and six tie cells.
 
 ``make views-check`` compares the LEF's pins with the netlist, the
 models and the pin settings, and checks the obstructions, the supply pins
@@ -271,9 +272,10 @@ fast    0.882           0.771, 0.964     1.032             0.193                
 ======  ==============  ===============  ================  ===================  ==============
 
 The specification limits the insertion delay to 3.0 ns and the skew to
-0.6 ns. Run 16 meets both at every corner. The sign-off command's own skew
-figure for run 16, taken over its own set of clock pins and with its
-driver on the clock port, is 0.591 ns, which leaves little of the limit.
+0.6 ns. Run 16 meets both at every corner. The sign-off command reports a
+skew figure of its own for run 16, 0.591 ns over a wider set of 3579 clock
+pins, which none of its checks compares with a limit. Read as skew, it
+leaves little of the limit.
 
 The port budgets of section 5 count from the mean register arrival, not
 from the clock pin. The chip's spine must therefore clock the registers of
