@@ -523,10 +523,11 @@ With the missing wires counted as ideal, the ECO models place the mean
 (1.955 against 2.041 ns). OpenSTA on the ECO views, run as in section 2,
 gives a worst setup slack of -0.018 ns in func at the slow corner at
 ``u_table_port.response_data[23]``, outside the patch, and the sign-off
-command reports the same miss. The sign-off command also finds the seven
-nets open in its routing and LVS checks, with 15 minimum-area violations on
-Metal4 and Metal5 on the same nets. The ECO revision is therefore not
-signed off, and its views serve only to locate the fault.
+command reports the same miss. The sign-off command's verdict on the ECO
+revision is SIGNOFF FAIL. Its routing and LVS checks find the seven nets
+open, and its routing and DRC checks find 15 minimum-area violations on
+Metal4 and Metal5 on the stubs of the same nets. The ECO views therefore
+serve only to locate the fault.
 
 12. Open points
 ===============
@@ -538,7 +539,7 @@ table.
 Point                            State
 ===============================  =====================================================================
 block sign-off                   base revision SIGNOFF PASS (setup +0.095 ns slow, hold +0.050 ns
-                                 fast); ECO revision fails on seven open clock nets (section 11)
+                                 fast); ECO revision SIGNOFF FAIL on seven open clock nets (section 11)
 ECO views                        not to be taken: seven upper clock-tree nets open or partly
                                  unrouted, setup -0.018 ns (slow), section 11
 metal fill                       +0.095 ns of setup, used up by about 3% more wire capacitance
