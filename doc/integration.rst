@@ -506,28 +506,16 @@ VIEWS_FROM     final                            the make target that builds that
 =============  ===============================  ===============================================
 
 Every figure in sections 2 to 10 is the base revision's. Run 16's ECO
-revision was built by the release run on the base revision's final
-database, and its views were written. Its abstract is the same file as the
-base's. The ECO views must not be taken. In their SPEF, seven nets of the
-upper clock tree reach only part of their loads, and the sign-off command's
-parasitics check fails on the same seven nets at every corner. The nets are
-those driven by ``clk_trunk_buffer_2``, ``clk_upper_buffer_upper_west``,
-``clk_upper_buffer_node_1``, ``clk_upper_buffer_node_2``,
-``clk_band_buffer_band_1_west``, ``clk_channel_buffer_end_1_north`` and
-``clk_channel_buffer_end_2_north``. The ECO flow left them open or partly
-unrouted, although its router reported no marker, and the ECO's own checks,
-which compare the tree's cells and sinks with the base's, do not see it.
-
-With the missing wires counted as ideal, the ECO models place the mean
-``pix_clk`` arrival 0.086 ns earlier than the base's at the slow corner
-(1.955 against 2.041 ns). OpenSTA on the ECO views, run as in section 2,
-gives a worst setup slack of -0.018 ns in func at the slow corner at
-``u_table_port.response_data[23]``, outside the patch, and the sign-off
-command reports the same miss. The sign-off command's verdict on the ECO
-revision is SIGNOFF FAIL. Its routing and LVS checks find the seven nets
-open, and its routing and DRC checks find 15 minimum-area violations on
-Metal4 and Metal5 on the stubs of the same nets. The ECO views therefore
-serve only to locate the fault.
+revision was built twice on the base revision's final database. The first
+build left seven nets of the upper clock tree open, because the ECO's router
+broke their kept wide wires, and its views must not be taken. The ECO stage
+now routes those nets afresh under their rule, and the second build's views
+are the ECO revision's hand-off. Its abstract is the same file as the
+base's, and the sign-off command's verdict on it is SIGNOFF PASS, with setup
++0.067 ns in func at the slow corner and hold +0.046 ns at the fast
+corner. The pin table, the clock pin and the supplies are those of the base
+revision, and the port timing of its models was not compared with the
+base's.
 
 12. Open points
 ===============
@@ -539,9 +527,8 @@ table.
 Point                            State
 ===============================  =====================================================================
 block sign-off                   base revision SIGNOFF PASS (setup +0.095 ns slow, hold +0.050 ns
-                                 fast); ECO revision SIGNOFF FAIL on seven open clock nets (section 11)
-ECO views                        not to be taken: seven upper clock-tree nets open or partly
-                                 unrouted, setup -0.018 ns (slow), section 11
+                                 fast); ECO revision SIGNOFF PASS (section 11)
+ECO views                        second build of run 16; port figures not compared with the base's
 metal fill                       +0.095 ns of setup, used up by about 3% more wire capacitance
                                  (section 10)
 shift timing                     flat only, no shift-mode model

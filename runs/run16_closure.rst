@@ -191,7 +191,35 @@ at ``u_table_port.response_data[23]``, which missed setup by 0.018 ns.
 passed with 227 cells added plus moved. The ECO stage now routes the
 wide-wire nets afresh under their rule (commit 60db532).
 
-ECO_SECTION2
+4.2 ECO revision, second build
+------------------------------
+
+The ECO part of ``make signoff`` (``make eco`` and the ECO views, the ECO
+checks with their selftests, and ``signoff run signoff/sarez_scc_eco.toml
+--record``) then ran again at commit 60db532 on the same base database. The
+stage added 224 cells, removed 283, moved no base cell and routed 456 nets
+again, the 28 wide-wire nets among them. Its own report gave the 50 ECO
+endpoints +0.314 ns of setup slack. ``make eco-check``, its selftest, the
+ECO scan shift (594 to 595 flops a chain) and its selftest passed. The
+sign-off command ended with::
+
+    SIGNOFF PASS sarez_scc_eco: 30 passed; not applicable: rebuilt,
+    levels, faults, record
+
+===========================  ==============  ==============
+Figure                       Base            ECO
+===========================  ==============  ==============
+Setup slack, worst           +0.095 ns       +0.067 ns
+Hold slack, worst            +0.050 ns       +0.046 ns
+Cells added plus moved       none            227 (0 moved)
+``[frozen]``                 none            0 changes
+Power on the workload        52.5 mW         52.5 mW
+IR drop, VDD                 0.047%          0.046%
+DRC, LVS                     none, clean     none, clean
+===========================  ==============  ==============
+
+Both revisions are signed off, and ``runs/signoff.csv`` holds 20 figures of
+the base revision and 22 of the ECO revision.
 
 5. Open points
 ==============
@@ -207,4 +235,6 @@ ECO_SECTION2
   shift session and ``route_eco`` use the global route's estimates.
 * The build is not one uninterrupted run from a clean checkout: its stages
   were remade in the same clone as the fixes landed, and their keys equal
-  the release commit's.
+  the release commit's. The base part of the sign-off script ran at
+  d390ec7 and the ECO part at 60db532.
+* The project's clock check does not run on the ECO revision.

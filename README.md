@@ -17,19 +17,22 @@ Metal5 and the SRAM outlines (2139.84 by 1069.74 um).
 
 ## Release 1.0
 
-Release 1.0 is commit d390ec7. At that commit `make signoff RECORD=1` ran
-once for both revisions in run 16 (`runs/run16_closure.rst`) and wrote
-their figures to `runs/signoff.csv`. The build folder of that run was made
-stage by stage in the same checkout while the last fixes to the repairs
-after routing landed, and every stage key of it equals the release
-commit's, so the run found every stage up to date and then ran the views,
-the project's checks and both sign-off runs. The following table gives the
-verdicts.
+Release 1.0 is commit 60db532, run 16 (`runs/run16_closure.rst`). At
+commit d390ec7 `make signoff RECORD=1` ran for both revisions. It passed the
+base revision and failed the ECO revision on seven clock nets that the ECO
+stage left open. Commit 60db532 fixes the ECO stage and changes nothing
+that the base revision's stages read (it also leaves the channel density to
+the layout check in the ECO provision check), and the ECO part of the script
+then ran again at 60db532 on the same base database, with `--record`.
+The build folder of that run was made stage by stage in one checkout while
+the last fixes to the repairs after routing landed, and every stage key of
+it equals the release commit's. Both revisions' figures are in
+`runs/signoff.csv`. The following table gives the verdicts.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
 | Base (`signoff/sarez_scc.toml`) | SIGNOFF PASS, 29 passed | 18 of 18 passed | yes |
-ECO_ROW
+| ECO (`signoff/sarez_scc_eco.toml`) | SIGNOFF PASS, 30 passed | 5 of 5 passed | yes |
 
 The RTL is frozen at commit 1a98da4 (P = 14, latency 23 cycles, 38,956
 synthesized cells, 30,902 without ABC's buffers). Its specification's
@@ -45,31 +48,31 @@ sign-off command's report or the named project check.
 
 | Target (specification) | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Pixel clock, setup, every corner and mode | 6.734 ns, slack at least 0 | +0.095 ns (slow, func) | ECO_SETUP |
-| Hold, every corner and mode | slack at least 0 | +0.050 ns (fast) | ECO_HOLD |
-| Ring clock and scan shift clock | 40 ns | met; shift setup +18.93 ns, shift hold +0.050 ns | ECO_SHIFT |
-| Uncertainty, 5% derates, I/O budgets | as specified | `sdc`, `constrained`, `exceptions` pass | ECO_SDC |
-| Throughput | 1.0 pixel per clock | 1.0 | ECO_THROUGHPUT |
-| Latency, fixed | at most 24 cycles | 23, no spread | ECO_LATENCY |
-| Clock insertion delay | at most 3.0 ns | 2.358 ns slow, 1.501 typical, 1.032 fast | ECO_INSERTION |
-| Clock skew | at most 0.6 ns | 0.450 ns slow, 0.279 typical, 0.193 fast | ECO_SKEW |
-| Clock slew, typical corner | at most 150 ps | 102 ps | ECO_SLEW |
-| Fanout | at most 8 | 8 | ECO_FANOUT |
-| Outline | 2:1, 50% starting utilization | 2139.84 x 1069.74 um, 53.7% routed | ECO_OUTLINE |
-| Pin edges, macro orientation, layers | as specified | pass, no TopMetal2 shape | ECO_PINS |
-| Static IR drop | at most 3% per rail | 0.047% (VDD), 0.046% (VSS) | ECO_IR |
-| Full scan, six balanced chains | within one flop | 594 to 595 flops, every chain shifts | ECO_SCAN |
-| Size | about 31,000 cells | 30,902 synthesized without ABC buffers | ECO_SIZE |
+| Pixel clock, setup, every corner and mode | 6.734 ns, slack at least 0 | +0.095 ns (slow, func) | +0.067 ns (slow, func) |
+| Hold, every corner and mode | slack at least 0 | +0.050 ns (fast) | +0.046 ns (fast) |
+| Ring clock and scan shift clock | 40 ns | met; shift setup +18.93 ns, shift hold +0.050 ns | met; shift setup +18.93 ns, shift hold +0.046 ns |
+| Uncertainty, 5% derates, I/O budgets | as specified | `sdc`, `constrained`, `exceptions` pass | `sdc`, `constrained`, `exceptions` pass |
+| Throughput | 1.0 pixel per clock | 1.0 | 1.0 |
+| Latency, fixed | at most 24 cycles | 23, no spread | 23, no spread |
+| Clock insertion delay | at most 3.0 ns | 2.358 ns slow, 1.501 typical, 1.032 fast | tree frozen as in the base (cells, places, sinks); not measured by the clock check |
+| Clock skew | at most 0.6 ns | 0.450 ns slow, 0.279 typical, 0.193 fast | not measured by the clock check |
+| Clock slew, typical corner | at most 150 ps | 102 ps | 102 ps |
+| Fanout | at most 8 | 8 | 8 |
+| Outline | 2:1, 50% starting utilization | 2139.84 x 1069.74 um, 53.7% routed | as the base, 53.6% routed |
+| Pin edges, macro orientation, layers | as specified | pass, no TopMetal2 shape | frozen, 0 changes |
+| Static IR drop | at most 3% per rail | 0.047% (VDD), 0.046% (VSS) | 0.046% (VDD), 0.046% (VSS) |
+| Full scan, six balanced chains | within one flop | 594 to 595 flops, every chain shifts | 594 to 595 flops, every chain shifts |
+| Size | about 31,000 cells | 30,902 synthesized without ABC buffers | 30,719 by the sign-off size count (base 30,898) |
 | Grading channel density | below 60% of the channel's rows, routed | 48.2%, 55.3%, 36.4% (layout check) | not measured |
 | ECO sum stage slack | at least 0.7 ns | +0.939 ns | consumed by the ECO |
-| ECO cells added plus moved | at most 250 | none | ECO_CELLS |
-| DRC, LVS | no violation | none, LVS clean (density rules not checked) | ECO_DRC |
-| Power on the workload | none given | 52.5 mW, typical corner | ECO_POWER |
+| ECO cells added plus moved | at most 250 | none | 227 (0 moved) |
+| DRC, LVS | no violation | none, LVS clean (density rules not checked) | none, LVS clean (density rules not checked) |
+| Power on the workload | none given | 52.5 mW, typical corner | 52.5 mW, typical corner |
 
 ## Open items
 
 Each miss of a revision stands in `signoff/pending` under the revision's
-name, with its figure and cause. The base revision has none. ECO_PENDING
+name, with its figure and cause. Neither revision has one, so the list holds no row.
 
 The following weaknesses are known and are not misses of a target.
 
@@ -86,6 +89,12 @@ The following weaknesses are known and are not misses of a target.
   only under the specification's reset rules (`make formal`,
   `runs/run10_mutant_survivors.rst`). The sign-off command's own proof
   counts it as a survivor, and its mutants check passes.
+* The base revision's +0.095 ns of setup slack is used up by about 3% more
+  wire capacitance, so the chip's metal fill over the block must be
+  checked against it (`doc/integration.rst` section 10).
+* The ECO revision's clock tree is checked against the base's by cells,
+  places and sinks (`make eco-check`) and by the sign-off command's clocks
+  check, but the project's clock check does not run on it.
 * Findings F5, F7, F8 and F10 of the floorplan review remain open
   (`doc/design_review.rst` section 3), all of low severity.
 
@@ -145,7 +154,7 @@ revision's views), runs the ECO checks and their selftests, and runs
 `signoff run signoff/sarez_scc_eco.toml`. In run 16 on eight threads the
 stages to the final database took about 100 minutes, the base's checks and
 sign-off run about 35, and the ECO revision with its checks and sign-off run
-ECO_TIME. `make signoff RECORD=1` also writes the figures to
+about 55. `make signoff RECORD=1` also writes the figures to
 `runs/signoff.csv`. Each miss stands in `signoff/pending` with its figure.
 
 ## ECO revision
