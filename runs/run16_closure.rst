@@ -7,10 +7,11 @@ stage after routing for the first time, and then ran ``make signoff
 RECORD=1`` for both revisions. It started as ``make final`` on eight threads
 in a clean clone of commit e8bebd3. The repairs after routing failed or
 missed in four ways, and each fix was committed and pulled into the clone,
-which then ran again from the first stage whose inputs had changed. The
-stage keys of the finished build equal those of the release commit d390ec7,
-at which ``make signoff RECORD=1`` ran: it found every stage up to date and
-ran the views, the project's checks and both sign-off runs.
+which then ran again from the first stage whose inputs had changed. At
+commit d390ec7 ``make signoff RECORD=1`` found every stage up to date and
+ran the views, the project's checks and both sign-off runs. The ECO part
+failed (section 4.1), and after its fix it ran again at commit 60db532,
+release 1.0, whose base stages read the same inputs.
 
 1. Stages
 =========
