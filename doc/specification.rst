@@ -530,6 +530,11 @@ logic spreads into them at mid height. The tile row keeps its place, because
 the converter in the west region feeds every tile, and the ring region and the
 west ends of the north channels lie next to the ring pins.
 
+The layout check (``make layout-check``) requires a middle band of at least
+280 um, 13.24 um under the band as placed. At that height the band's area
+clear of the keep-outs is 1329.92 x 272 um = 361,700 um2, which the band units
+fill to 62.8%.
+
 Global placement cannot take a fence on this die: with the macros, its region
 density goes negative and the placer diverges. Instead each SRAM's read-data
 registers are placed in two rows along its pin edge, below their own pins,

@@ -20,7 +20,7 @@ set T(west)          420.0    ;# um from the west core edge to the first tile
 set T(pos_tol)       4.0
 set T(edge_tol)      4.0      ;# a tile row's outer edge lies within this of its core edge
 set T(east_min)      270.0    ;# um east region: planned about 360, at most 25% less
-set T(band_min)      280.0    ;# um middle band between the rows, at most 61% full over the tile span
+set T(band_min)      280.0    ;# um middle band, at least (62.8% full clear of the keep-outs, specification section 7)
 set T(halo_min)      1.0      ;# um keep-out around each macro, at least
 set T(halo_max)      10.0     ;# and small enough that channels keep their rows
 set T(max_layer)     Metal5
