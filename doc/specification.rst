@@ -544,6 +544,14 @@ side must run around the macro, so without those anchors part of a tile's
 logic was placed beyond its lower macro. The ring region is a fence for the
 legaliser once global placement is done.
 
+Legalisation leaves the two anchor rows 5.96 and 9.74 um from a lower macro's
+pin edge and 7.56 and 11.34 um from an upper macro's, counted to the near edge
+of the register. After global placement the registers are placed but not
+fixed, so a later legalisation around hold and repair buffers can push them
+from their pins. The layout check holds every read-data register within
+18.90 um of its macro's pin edge at the final layout, the farthest anchor row
+plus an allowance of two rows (7.56 um).
+
 Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1. TopMetal2
 belongs to the chip and is not drawn. Over a macro only Metal5, which runs
 horizontally, is free for signals, so vertical traffic between the rows and

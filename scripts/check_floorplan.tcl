@@ -31,6 +31,8 @@ set T(track_y)       0.42
 set T(clock_east)    60.0     ;# um: pix_clk within this of the east core edge, the eastmost south pin
 set T(eco_tiles)     {grade_rotation grade_hue_gain grade_luma_gain}
 set T(eco_density)   0.60     ;# placement density of their channels, at most
+set T(read_count)    32       ;# registers on each SRAM's data outputs
+set T(read_distance) 18.90    ;# um from a read-data register to its macro's pin edge, at most (specification section 7)
 # Port groups and their edges.
 set T(edges) {
   W {s_axis_tvalid s_axis_tdata* s_axis_tuser s_axis_tlast}
@@ -239,6 +241,39 @@ foreach t $tiles {
   expect {$density <= $T(eco_density)} [format "tile %s: channel density %.3f at most %.2f" $curve $density $T(eco_density)]
 }
 expect {$intruders == 0} "no standard cell inside a macro's $T(halo_min) um keep-out ($intruders)"
+
+# Read-data registers beside their macro's pin edge. The gap to the edge counts on either side of it,
+# so a register moved across its macro fails too.
+set read_registers 0
+set short {}
+set beyond 0
+set worst_read 0.0
+set worst_read_name ""
+foreach inst $macros {
+  lassign [inst_box $inst] mx0 my0 mx1 my1
+  set edge [expr {[$inst getOrient] eq $T(lower_orient) ? $my1 : $my0}]
+  set registers {}
+  foreach it [$inst getITerms] {
+    if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
+    foreach load [[$it getNet] getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && ([$master isBlock] || [$master isSequential])} { lappend registers [$load getInst] }
+    }
+  }
+  if {[llength $registers] != $T(read_count)} { lappend short "[$inst getName]:[llength $registers]" }
+  foreach register $registers {
+    lassign [inst_box $register] x0 y0 x1 y1
+    set dx [expr {max($mx0 - $x1, $x0 - $mx1, 0.0)}]
+    set dy [expr {max($y0 - $edge, $edge - $y1, 0.0)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$distance > $T(read_distance) + 0.001} { incr beyond }
+    if {$distance > $worst_read} { set worst_read $distance; set worst_read_name [$register getName] }
+    incr read_registers
+  }
+}
+expect {[llength $short] == 0} "read-data registers: $T(read_count) on each macro's data outputs, $read_registers in all[expr {[llength $short] ? ": not [lrange $short 0 5]" : ""}]"
+expect {$read_registers > 0 && $beyond == 0} [format "read-data registers within %.2f um of their macro's pin edge (%d beyond, worst %.2f um at %s)" \
+  $T(read_distance) $beyond $worst_read $worst_read_name]
 
 # ---- 4. pins ---------------------------------------------------------------------------------------------
 proc edge_of {bt} {
