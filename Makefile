@@ -71,7 +71,7 @@ checks: place
 	  env CHECK_MODE=shift $(OR) flow/checks.tcl
 
 check-floorplan: place
-	@$(STAGE) $(BUILD)/check_floorplan "$(FP_DB) $(PLACE_DB) scripts/check_floorplan.tcl $(LIB_TCL)" "" -- \
+	@$(STAGE) $(BUILD)/check_floorplan "$(FP_DB) $(PLACE_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  $(OR) scripts/check_floorplan.tcl
 
 ci-flow: checks check-floorplan summary

@@ -542,7 +542,12 @@ and held there with the ring region's cells through global placement. The
 placer's wire length does not see that a wire from a channel to a macro's far
 side must run around the macro, so without those anchors part of a tile's
 logic was placed beyond its lower macro. The ring region is a fence for the
-legaliser once global placement is done.
+legaliser once global placement is done, and is removed after that
+legalisation. The layout check holds every member of the ring region inside
+it at the final layout. The members are the ring node's and the command
+FIFO's cells of the floorplan's netlist, less the FIFO's pix_clk registers.
+Buffers that later stages add for these units are placed beside the cells
+they serve and can lie outside.
 
 Legalisation leaves the two anchor rows 5.96 and 9.74 um from a lower macro's
 pin edge and 7.56 and 11.34 um from an upper macro's, counted to the near edge

@@ -147,7 +147,7 @@ scan-sim-selftest: final
 
 # Floorplan, pin and utilisation targets on the final database.
 layout-check: final
-	@$(STAGE) $(BUILD)/layout_check "$(FP_DB) $(FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL)" "" -- \
+	@$(STAGE) $(BUILD)/layout_check "$(FP_DB) $(FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  env PLACE_DB=$(FINAL_DB) $(OR) scripts/check_floorplan.tcl
 
 # No TopMetal2 shape in the GDS, and on Metal2 to Metal5 no-fill markers and every 800 um window at 25%; each

@@ -117,7 +117,7 @@ eco-clock-check-selftest: eco-final
 
 # The floorplan items read the base's floorplan database, which the ECO revision shares.
 eco-layout-check: eco-final
-	@$(STAGE) $(ECO_DIR)/layout_check "$(FP_DB) $(ECO_FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL)" "" -- \
+	@$(STAGE) $(ECO_DIR)/layout_check "$(FP_DB) $(ECO_FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  env FLOORPLAN_DB=$(FP_DB) PLACE_DB=$(ECO_FINAL_DB) $(OR) scripts/check_floorplan.tcl
 
 # Copies of the ECO database, one with the last grading channel overfilled and one with pix_clk lifted off

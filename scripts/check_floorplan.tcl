@@ -110,6 +110,9 @@ foreach inst $fmacros {
   }
   expect {$covered} "floorplan: keep-out of at least $T(halo_min) um around [$inst getName]"
 }
+# Cell names at the floorplan
+set fp_names [dict create]
+foreach inst [$fpb getInsts] { dict set fp_names [$inst getName] 1 }
 odb::dbDatabase_destroy $fpd
 
 # ---- 3. the placed design ---------------------------------------------------------------------------------
@@ -274,6 +277,65 @@ foreach inst $macros {
 expect {[llength $short] == 0} "read-data registers: $T(read_count) on each macro's data outputs, $read_registers in all[expr {[llength $short] ? ": not [lrange $short 0 5]" : ""}]"
 expect {$read_registers > 0 && $beyond == 0} [format "read-data registers within %.2f um of their macro's pin edge (%d beyond, worst %.2f um at %s)" \
   $T(read_distance) $beyond $worst_read $worst_read_name]
+
+# Ring region. Members are selected as the placement selects them (a unit's registers, and the cells
+# whose every register input reached is that unit's), less the command FIFO's pix_clk registers.
+# Buffers that later stages add for these units are placed beside the cells they serve, so only cells
+# of the floorplan's netlist are members and the others are counted apart.
+load_libs {slow}
+read_signoff_sdc
+proc sequential {inst} { set master [$inst getMaster]; expr {[$master isBlock] || [$master isSequential]} }
+proc unit_of {inst} {
+  if {[regexp {^u_([a-z_]+)[.]} [string map {\\ ""} [$inst getName]] -> unit]} { return $unit }
+  return ""
+}
+array set reaches {}
+proc reached_units {inst} {
+  global reaches
+  set id [$inst getId]
+  if {[info exists reaches($id)]} { return $reaches($id) }
+  set reaches($id) {}
+  set units {}
+  foreach it [$inst getITerms] {
+    if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
+    if {[llength [[$it getNet] getBTerms]]} { lappend units port }
+    foreach load [[$it getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[sequential $other]} { lappend units [unit_of $other] } else { lappend units {*}[reached_units $other] }
+    }
+  }
+  set reaches($id) [lsort -unique $units]
+}
+lassign [list $cx0 [expr {$cy1 - $RING_REGION_HEIGHT}] [expr {$cx0 + $RING_REGION_WIDTH}] $cy1] rx0 ry0 rx1 ry1
+array set ring {members 0 outside 0 worst 0.0 name "" added 0 added_outside 0 added_worst 0.0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+  if {[sequential $inst]} {
+    set unit [unit_of $inst]
+  } else {
+    set units [reached_units $inst]
+    set unit [expr {[llength $units] == 1 ? [lindex $units 0] : ""}]
+  }
+  if {$unit ni $RING_REGION_UNITS} continue
+  if {[sequential $inst] && [clocked_by [sta::find_pin "[$inst getName]/CLK"] $CTS_CLOCK_PORT]} continue
+  lassign [inst_box $inst] x0 y0 x1 y1
+  set distance [expr {max($rx0 - $x0, $x1 - $rx1, $ry0 - $y0, $y1 - $ry1, 0.0)}]
+  if {[dict exists $fp_names [$inst getName]]} {
+    incr ring(members)
+    if {$distance > 0.001} { incr ring(outside) }
+    if {$distance > $ring(worst)} { set ring(worst) $distance; set ring(name) [$inst getName] }
+  } else {
+    incr ring(added)
+    if {$distance > 0.001} { incr ring(added_outside) }
+    set ring(added_worst) [expr {max($ring(added_worst), $distance)}]
+  }
+}
+expect {$ring(members) > 0 && $ring(outside) == 0} [format "ring region (%.2f %.2f %.2f %.2f) holds its %d members (%d outside, worst %.2f um%s)" \
+  $rx0 $ry0 $rx1 $ry1 $ring(members) $ring(outside) $ring(worst) [expr {$ring(outside) ? " at $ring(name)" : ""}]]
+say [format "figures: %d cells added after the floorplan serve only the ring units, %d of them outside the region, up to %.2f um" \
+  $ring(added) $ring(added_outside) $ring(added_worst)]
 
 # ---- 4. pins ---------------------------------------------------------------------------------------------
 proc edge_of {bt} {
