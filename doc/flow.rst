@@ -229,7 +229,10 @@ scan-sim                six chains within one flop,      chain 2 cut in a copy o
                         chain of the final netlist
 layout-check            utilization, outline, tiles,     damaged settings (TopMetal2 allowed,
                         keep-outs, channel density,      macros unmirrored, curves swapped)
-                        pin edges, supply layers
+                        read-data registers at their
+                        pin edge, ring region members
+                        in the region, pin edges,
+                        supply layers
 gds-check               no TopMetal2 shape in the GDS,   a TopMetal2 box drawn into the layout,
                         no-fill markers and every 800    the Metal3 no-fill marker removed,
                         um window at least 25% on        Metal3 cleared from one window
@@ -394,7 +397,10 @@ eco-clock-check        ``clock-check`` on the ECO database, each corner   one SR
                        in a session of its own                            cells
 eco-layout-check       ``layout-check`` on the ECO database and the       the last grading channel filled to 65%
                        base's floorplan database                          of its box; pix_clk lifted 10 um off
-                                                                          its edge
+                                                                          its edge; a ring node register moved
+                                                                          50 um out of the ring region; a
+                                                                          read-data register moved 60 um from
+                                                                          its macro
 eco-views-compare      ECO views against the base's: LEF pins, models'    a delay raised by 20 ps, a pin moved by
                        pins, arcs and table indices equal, every table    one track, a line that cannot be read,
                        value within its tolerance                         a missing model

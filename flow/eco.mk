@@ -120,11 +120,12 @@ eco-layout-check: eco-final
 	@$(STAGE) $(ECO_DIR)/layout_check "$(FP_DB) $(ECO_FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  env FLOORPLAN_DB=$(FP_DB) PLACE_DB=$(ECO_FINAL_DB) $(OR) scripts/check_floorplan.tcl
 
-# Copies of the ECO database, one with the last grading channel overfilled and one with pix_clk lifted off
-# the south edge, must each fail in that item.
+# Copies of the ECO database, with the last grading channel overfilled, pix_clk lifted off the south edge,
+# a ring node register moved out of the ring region or a read-data register moved from its macro, must each
+# fail in that item.
 eco-layout-check-selftest: eco-final
 	@mkdir -p $(ECO_DIR)/layout_check_selftest
-	@for item in "density:channel density" "pin:ports on edge S"; do \
+	@for item in "density:channel density" "pin:ports on edge S" "ring:ring region" "anchor:read-data registers within"; do \
 	  damage=$${item%%:*}; failure=$${item#*:}; log=$(ECO_DIR)/layout_check_selftest/$$damage.log; \
 	  db=$(ECO_DIR)/layout_check_selftest/$$damage.odb; \
 	  DAMAGE=$$damage DAMAGE_SOURCE_DB=$(ECO_FINAL_DB) DAMAGE_DB=$$db $(OR) scripts/layout_damage.tcl > $$log 2>&1 \

@@ -58,6 +58,38 @@ if {$damage eq "density"} {
     $pin setPlacementStatus PLACED
   }
   say "damaged: $CTS_CLOCK_PORT lifted 10 um off the south edge"
+
+# ---- ring: one ring node register 50 um south of the ring region -----------------------------------------
+} elseif {$damage eq "ring"} {
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set region_y0 [expr {$core_y1 - $RING_REGION_HEIGHT}]
+  set unit [lindex $RING_REGION_UNITS 0]
+  set member ""
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isSequential] || ![string match "u_$unit.*" [string map {\\ ""} [$inst getName]]]} continue
+    lassign [inst_box $inst] x0 y0 x1 y1
+    if {$y0 >= $region_y0 && $x1 <= $core_x0 + $RING_REGION_WIDTH} { set member $inst; break }
+  }
+  if {$member eq ""} { error "no register of $unit inside the ring region" }
+  $member setLocation [lindex [$member getLocation] 0] [to_dbu [expr {$region_y0 - 50.0}]]
+  say "damaged: [$member getName] moved 50 um south of the ring region"
+
+# ---- anchor: one read-data register 60 um from its macro's pin edge ----------------------------------------
+} elseif {$damage eq "anchor"} {
+  set macro [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_insts]] 0]
+  set register ""
+  foreach it [$macro getITerms] {
+    if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
+    foreach load [[$it getNet] getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} { set register [$load getInst]; break }
+    }
+    if {$register ne ""} break
+  }
+  if {$register eq ""} { error "no read-data register on [$macro getName]" }
+  set away [expr {[$macro getOrient] eq $TILE_LOWER_ORIENT ? 60.0 : -60.0}]
+  lassign [$register getLocation] x y
+  $register setLocation $x [expr {$y + [to_dbu $away]}]
+  say "damaged: [$register getName] moved 60 um from the pin edge of [$macro getName]"
 } else {
   error "unknown damage $damage"
 }
