@@ -268,14 +268,14 @@ F2     Run 16's final layout fills 48.2%, 55.3% and 36.4% of the channel's      
        (``make layout-check``).
 F15    Each route_eco round repairs setup under a 0.01 ns margin and hold        b301f0e
        misses on extracted wires, after the shift session's hold buffers.
-F5     The layout check's middle-band minimum of 280 um is derived in section    pending
+F5     The layout check's middle-band minimum of 280 um is derived in section    4fb6871
        7 of the specification, where the band units would fill 62.8% of the
        1329.92 x 272 um clear of the keep-outs. Run 18's band is 293.24 um.
-F7     layout-check holds the 384 read-data registers within 18.90 um of         pending
+F7     layout-check holds the 384 read-data registers within 18.90 um of         abbca9c
        their macro's pin edge, the farthest anchor row plus two rows. The
        worst on run 18's final layouts is 13.52 um (one register in a lower
        macro's third row), in the base and the ECO.
-F10    layout-check holds the ring region's members (the floorplan's cells,      pending
+F10    layout-check holds the ring region's members (the floorplan's cells,      73f67ac
        less the FIFO's pix_clk registers) inside the region at the final
        layout. All 1203 lie inside on run 18's base and ECO. Of the 275
        buffers that later stages added for the ring units, 109 lie outside,
