@@ -279,7 +279,7 @@ sources to the GDS and the hand-off views, runs each check of section 7
 with its selftest, and then ``signoff run signoff/sarez_scc.toml`` in full,
 in both modes and at every corner. A step that fails while its name is a
 key of ``signoff/pending`` counts as open. ``RECORD=1`` writes the run's
-figures to ``runs/signoff.csv``. Run 18 took 3 hours and 4 minutes on
+figures to ``runs/signoff.csv``. Run 19 took 3 hours and 3 minutes on
 eight threads for both revisions.
 
 9. Hand-off views

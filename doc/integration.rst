@@ -87,7 +87,7 @@ word miss setup in func at the slow corner on run 18's base views, by up to
 
 Each view holds the metal fill in its own way. The GDS draws the fill on
 Metal2 to Metal5 on each layer's drawing datatype, as the wiring of a net
-``FILL`` that has no pin and no label (357,121 shapes in run 18). It also
+``FILL`` that has no pin and no label (357,121 shapes in run 19). It also
 covers those layers of the outline with the no-fill datatype (23), so that
 the chip's fill step leaves them alone. The chip fills Metal1, TopMetal1
 and TopMetal2 over the block. The netlist leaves the fill out, and the
@@ -98,44 +98,37 @@ fill is therefore part of its capacitance to ground, which is the upper
 bound of what the floating fill adds (Sarez-SCC block specification,
 section 7.2).
 
-The abstract that run 18 built holds one pin more than the block has.
-``write_abstract_lef`` wrote the fill's net, a special net of type GROUND,
-as a pin ``FILL`` with USE GROUND, whose 357,121 port shapes on Metal2 to
-Metal5 are the fill shapes, and the file grew from 36 kB to 16 MB. The
-netlist, the models and the GDS have no such pin. The views stage now takes
-the fill out before it writes the abstract, and ``make views-check`` allows
-VDD and VSS as the only supply pins. ``make views`` after release 1.1's
-commit writes, from the same final database, the same abstract without that
-pin, 36 kB, and the same models and netlist (section 12). Apart from the
-pin and the antenna areas of three pins (section 3), the abstract is
+The abstract leaves the fill out. ``write_abstract_lef`` writes a special
+net of type GROUND as a supply pin, so the views stage takes the fill out
+before it writes the abstract, and ``make views-check`` allows VDD and VSS
+as the only supply pins. The abstract of run 18 (commit 056e51e) was written
+before that fix and holds a pin ``FILL`` with the 357,121 fill shapes as its
+port shapes (16 MB). The chip must not take views from that build. Apart
+from the antenna areas of three pins (section 3), run 19's abstract is
 identical to run 16's.
 
-The base views of run 18, the release build of release 1.1, were read back
-as follows. OpenROAD reads the LEF (class BLOCK, 2139.84 by 1069.74 um, 109
-pins, which are the 106 signal pins, VDD, VSS and ``FILL``) and the three
-models, and Yosys reads each model with 106 signal pins. Each model has the
-two ``pg_pin``. OpenSTA, given the kit's cell and SRAM models of one corner,
-the netlist, that corner's SPEF and the SDC of one mode, was run once for
-each mode and corner. It gives a worst setup slack of +0.073 ns in func at
-the slow corner and a worst hold slack of +0.053 ns in both modes at the
-fast corner, with no negative slack in any of the six runs. These are the
-worst slacks that the sign-off command reports for run 18's base revision,
-whose verdict is SIGNOFF PASS. The SPEF annotates every net of the netlist
-except those of the two unread inputs and six tie cells.
+The base views of run 19, the release build of release 1.1, were read back
+as follows. OpenROAD reads the LEF (class BLOCK, 2139.84 by 1069.74 um, 108
+pins, which are the 106 signal pins, VDD and VSS) and the three models, and
+Yosys reads each model with 106 signal pins. Each model has the two
+``pg_pin``. OpenSTA, given the kit's cell and SRAM models of one corner, the
+netlist, that corner's SPEF and the SDC of one mode, was run once for each
+mode and corner. It gives a worst setup slack of +0.073 ns in func at the
+slow corner and a worst hold slack of +0.053 ns in both modes at the fast
+corner, with no negative slack in any of the six runs. These are the worst
+slacks that the sign-off command reports for run 19's base revision, whose
+verdict is SIGNOFF PASS. The SPEF annotates every net of the netlist except
+those of the two unread inputs and six tie cells.
 
-``make views-check`` compares the LEF's pins with the netlist, the
-models and the pin settings, and checks the obstructions, the supply pins
-and the order of the corners in the models. The release run's views passed
-the check as it then stood, and its selftest failed on damaged views as it
-should. The check as it now stands fails on them for the pin ``FILL`` and
-passes the views written after the fix. ``make abstract-trial`` places
-the abstract 130 um inside a small die, crosses it with TopMetal2 straps
-5 um wide at a 60 um pitch, and routes seven chip wires from the die edge
-to block pins on all four edges. With run 18's abstract, pdngen joined all
-82 supply straps by TopVia2, and the router finished with no marker. pdngen
-also warned that the block's supply pin ``FILL`` is connected to no net,
-which is the extra pin described above. Both checks were run by the release
-run's ``make signoff``.
+``make views-check`` compares the LEF's pins with the netlist, the models
+and the pin settings, and checks the obstructions, the supply pins and the
+order of the corners in the models. Its selftest fails on damaged views, an
+extra ground pin among them. ``make abstract-trial`` places the abstract
+130 um inside a small die, crosses it with TopMetal2 straps 5 um wide at a
+60 um pitch, and routes seven chip wires from the die edge to block pins on
+all four edges. With run 19's abstract, pdngen joined all 82 supply straps
+by TopVia2, and the router finished with no marker. Both checks were run by
+the release run's ``make signoff``.
 
 The GDS is the final stage's file, copied. Read back with KLayout, its one
 top cell is ``sarez_scc``, with its origin at the lower left corner of the
@@ -153,9 +146,9 @@ block's lower left corner along its edge. Every pin is 0.2 um wide and lies
 on the die edge, 0.72 um deep (1.0 um for ``pix_clk`` and ``pix_rst_n``).
 The order is the pin placer's, not that of the bus bits, so the abutting
 blocks must take it from this table or from the LEF. The table is generated
-by ``scripts/pin_table.py`` from the abstract of run 18 (``make pin-table``)
-and is not edited by hand. It is the same as the tables of run 7's and run
-16's abstracts.
+by ``scripts/pin_table.py`` from the abstract of run 19 (``make pin-table``)
+and is not edited by hand. It is the same as the tables of run 7's, run
+16's and run 18's abstracts.
 
 .. pin-table-begin
 
@@ -299,7 +292,7 @@ balanced tree reaches every register and SRAM clock pin. ``ring_clk`` enters
 on the north edge and its tree stays local to the ring node. The two clocks
 are asynchronous.
 
-The insertion delays of run 18 are given in the following table. The mean
+The insertion delays of run 19 are given in the following table. The mean
 register arrival is the mean, over the registers, of each register's early
 and late arrival, as the views' ``clock_*.txt`` state it. The
 clock-tree-path figures are the models' earliest and latest arrivals
@@ -318,8 +311,8 @@ fast    0.899           0.769, 0.998     1.068             0.230                
 ======  ==============  ===============  ================  ===================  ==============
 
 The specification limits the insertion delay to 3.0 ns and the skew to
-0.6 ns. Run 18 meets both at every corner. The sign-off command reports a
-skew figure of its own for run 18, 0.412 ns over a wider set of 3579 clock
+0.6 ns. Run 19 meets both at every corner. The sign-off command reports a
+skew figure of its own for run 19, 0.412 ns over a wider set of 3579 clock
 pins, which none of its checks compares with a limit. Read as skew, it is
 also within the limit.
 
@@ -350,7 +343,7 @@ ring_out_*             ring_clk     20 ns       output delay, 20 fF load
 test and reset pins    their clock  25%         of the clock period
 =====================  ===========  ==========  ==================================
 
-The models of run 18 give the following figures at the pins, counted from
+The models of run 19 give the following figures at the pins, counted from
 the clock edge at the block's clock pin. Each range covers the pins of the
 group that have arcs, and both edges. The clock-to-output figures are
 interpolated in each arc's load table at the budget's load. The models are
@@ -447,11 +440,11 @@ on the tables in the Sarez-SCC block specification, section 2.3.
 =======
 
 Full scan runs in six chains, ``scan_in[5:0]`` to ``scan_out[5:0]``, of 594
-to 595 flops each in run 18 (595 in chains 0 and 1, 594 in chains 2 to 5),
+to 595 flops each in run 19 (595 in chains 0 and 1, 594 in chains 2 to 5),
 shifted on ``pix_clk`` at 25 MHz with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` also selects ``pix_clk`` for the ring domain and bypasses the
 reset synchronizers. In functional operation both test pins must be tied
-low. A pattern shifted through each chain of run 18's final netlist, with
+low. A pattern shifted through each chain of run 19's final netlist, with
 its SDF delays, came out unchanged.
 
 After a scan test, ``test_mode`` and ``scan_en`` must be low before the
@@ -476,7 +469,7 @@ trial of section 2 every strap was joined.
 The static IR drop inside the block must stay within the specification's 3%
 per rail, which is shared with the chip's own grid. With ideal supplies on
 every TopMetal1 strap, the block's own drop at the workload's power
-(53.0 mW) was 0.038% on VDD and 0.066% on VSS in run 18's sign-off, so
+(53.0 mW) was 0.038% on VDD and 0.066% on VSS in run 19's sign-off, so
 almost all of the budget is left to the chip's grid down to the straps. The
 block's figure does not include the drop along each strap between the
 chip's TopMetal2 crossings, which only the chip's analysis with its real
@@ -502,7 +495,7 @@ the free space between the cells. The kit's fill pattern on Metal1
 (``scripts/kit_fill.drc``) added 0.03% to the signal capacitance of run
 16's layout (run 17).
 
-The block's density on each layer, measured on the GDS of run 18 by ``make
+The block's density on each layer, measured on the GDS of run 19 by ``make
 gds-check`` over the outline and over the kit's 800 um windows (stepped by
 400 um), is given in the following table against the kit's rules.
 
@@ -525,7 +518,7 @@ area. Every 800 um window inside the block meets the kit's 25%.
 
 Every extraction of the block, the flow's, the sign-off command's and the
 SPEF views', takes the fill as grounded metal, which is the upper bound of
-what floating fill adds. The capacitance that the fill adds in run 18, from
+what floating fill adds. The capacitance that the fill adds in run 19, from
 ``make fill-capacitance`` at nominal, is given in the following table.
 
 ============  ==================  ==================
@@ -544,7 +537,7 @@ because its pieces lie over and under the long Metal3 and Metal5 wires.
 
 Setup and hold with the fill grounded are the sign-off figures of section
 2, and ``make fill-bounds`` times the other bound, with the fill taken out.
-Both are given in the following table for run 18.
+Both are given in the following table for run 19.
 
 =====================================  ==================  ==================
 Check                                  Fill grounded       Fill taken out
@@ -586,7 +579,7 @@ VIEWS_GDS      the database's name with .gds    the same rule
 VIEWS_FROM     final                            the make target that builds that database
 =============  ===============================  ===============================================
 
-Every figure in sections 2 to 10 is the base revision's. Run 18 built the
+Every figure in sections 2 to 10 is the base revision's. Run 19 built the
 ECO revision on the base revision's final database in the same release
 run. The sign-off command's verdict on it is SIGNOFF PASS, with setup
 +0.089 ns in func at the slow corner and hold +0.053 ns at the fast corner.
@@ -599,20 +592,18 @@ corners, within 1 ps of the base's. Its grading channels fill 48.8%, 54.4%
 and 36.0% of their rows.
 
 The ECO views' port timing was compared with the base's by ``make
-eco-views-compare``. In run 18 the comparison failed on the abstract's pin
-``FILL`` (section 2), whose shapes differ between the revisions. With the
-views of both revisions written after the fix from run 18's final
-databases, it passes. The pins, their layers and boxes and the antenna
-areas are equal, the functional ports' arcs differ by at most 0.9 ps (the
-clock tree path of ``pix_clk``), and the scan ports' by at most 22 ps
-(``scan_out[4]``, whose chain end lies in the grading tiles, beside new
-wiring). The pin table, the clock pin and the supplies are those of the
-base revision.
+eco-views-compare`` in run 19. The pins, their layers and boxes and the
+antenna areas are equal, the functional ports' arcs differ by at most
+0.9 ps (the clock tree path of ``pix_clk``), and the scan ports' by at most
+22 ps (``scan_out[4]``, whose chain end lies in the grading tiles, beside
+new wiring). The pin table, the clock pin and the supplies are those of the
+base revision. In run 18 the same comparison failed on the abstract's pin
+``FILL`` (section 2).
 
 12. Open points
 ===============
 
-The open points of the hand-off of run 18 are listed in the following
+The open points of the hand-off of run 19 are listed in the following
 table.
 
 ===============================  =====================================================================
@@ -620,8 +611,6 @@ Point                            State
 ===============================  =====================================================================
 block sign-off                   base and ECO revisions SIGNOFF PASS with the fill (setup +0.073 and
                                  +0.089 ns slow, hold +0.053 ns fast)
-abstract                         run 18's holds a pin ``FILL``; write the views after commit 52b9802
-                                 (section 2)
 metal fill                       grounded in every extraction; Metal2 and Metal3 under the kit's
                                  global 35%; Metal1 left to the chip (section 10)
 shift timing                     flat only, no shift-mode model

@@ -130,3 +130,6 @@ not part of a whole release run.
 The release run did not rerun the views after the fix, and no chip-level
 tool has read the views. Floating fill was not extracted as floating. The
 reset distribution was not redesigned (README, open items).
+
+Release 1.1 was built again at commit 34530a5, with the views fix, in run 19
+(``run19_release_1_1.rst``), which is the release run.

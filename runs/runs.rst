@@ -31,6 +31,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 17     trial       14        final      42,253       -0.024     -0.027     +0.046           0            2,224,320 (53.7%)
                              filled
 18     056e51e     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
+19     34530a5     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -58,9 +59,13 @@ at d390ec7 with every stage up to date. The sign-off command passed the
 base revision, and its figures are in ``signoff.csv``. Run 17 filled copies
 of run 16's final database in several ways and timed them with the sign-off
 command, without repair; its row gives the fill that the flow draws since.
-Run 18 is release 1.1, one whole ``make signoff RECORD=1`` in a clean clone
-of 056e51e. The sign-off command passed both revisions with the fill, and
-its figures are in ``signoff.csv``.
+Run 18 is the first build of release 1.1, one whole ``make signoff
+RECORD=1`` in a clean clone of 056e51e. The sign-off command passed both
+revisions with the fill, but one project step failed on the abstract's pin
+``FILL``. Run 19 is release 1.1, the same command in a clean clone of
+34530a5, which adds the views fix. Every stage and every sign-off figure
+repeated run 18's, all 37 steps passed, and its figures are in
+``signoff.csv``.
 
 The records are:
 
@@ -103,4 +108,7 @@ The records are:
 * ``run17_metal_fill.rst``: fill measured on run 16's final database, how
   the extractor and the sign-off command take fill, and the fill rule.
 * ``run18_release_1_1.rst``: the builds with the fill, the repairs' detours
-  and the ECO's fill, and release 1.1's run with both verdicts.
+  and the ECO's fill, and the first build of release 1.1, with one failed
+  step.
+* ``run19_release_1_1.rst``: release 1.1's run with the views fix, against
+  run 18's figures.

@@ -10,16 +10,16 @@ key. The six curves live in twelve 256x32 SRAMs, a live and a shadow bank of
 each, loaded over a register ring on its own 25 MHz clock and swapped at a
 start of frame.
 
-![Routed and filled layout of run 18](runs/layout_run18.png)
+![Routed and filled layout of run 19](runs/layout_run19.png)
 
-The picture is the GDS of the base revision in run 18, Metal2 to Metal5 with
+The picture is the GDS of the base revision in run 19, Metal2 to Metal5 with
 their fill, and the SRAM outlines (2139.84 by 1069.74 um).
 
 ## Releases
 
 | Release | Commit | Run | Base revision | ECO revision |
 |---|---|---|---|---|
-| 1.1 | 056e51e | 18 (`runs/run18_release_1_1.rst`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| 1.1 | 34530a5 | 19 (`runs/run19_release_1_1.rst`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 | 1.0 | 60db532 | 16 (`runs/run16_closure.rst`) | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
 
 Each release builds from its own commit with `make signoff`. Release 1.1
@@ -28,29 +28,35 @@ carries no fill, and its base revision's +0.095 ns of setup would be used up
 by about 3% more wire capacitance. Release 1.0's build was assembled stage
 by stage in one checkout while its last fixes landed (`runs/run16_closure.rst`).
 
+Release 1.1 was first built at commit 056e51e (run 18,
+`runs/run18_release_1_1.rst`). Both revisions passed the sign-off command
+there, but one project step failed, because the abstract held a pin `FILL`
+that the block does not have. Commit 056e51e is therefore not a release.
+Commit 34530a5 adds the fix of the views stage and changes no other input
+of the flow.
+
 ## Release 1.1
 
-Release 1.1 is commit 056e51e, run 18. `make signoff RECORD=1` ran once,
+Release 1.1 is commit 34530a5, run 19. `make signoff RECORD=1` ran once,
 end to end and without a break, in a clean clone of that commit with an
-empty build folder, on eight threads, in 3 hours and 4 minutes. Both
-revisions' figures are in `runs/signoff.csv`. The following table gives the verdicts.
+empty build folder, on eight threads, in 3 hours and 3 minutes. Both revisions'
+figures are in `runs/signoff.csv`. The following table gives the verdicts.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
 | Base (`signoff/sarez_scc.toml`) | SIGNOFF PASS, 29 passed | 20 of 20 steps passed, the build included | yes |
-| ECO (`signoff/sarez_scc_eco.toml`) | SIGNOFF PASS, 30 passed | 14 of 15 steps passed, the build included; the port-timing comparison failed (below) | yes, by the sign-off command |
+| ECO (`signoff/sarez_scc_eco.toml`) | SIGNOFF PASS, 30 passed | 15 of 15 steps passed, the build included | yes |
 
-The abstract that run 18 wrote holds a pin `FILL` that the block does not
-have (the fill's net, written as a ground pin). Its shapes are the fill,
-which the ECO changes by design, so the comparison of the ECO views' ports
-with the base's failed on it, and that is the release run's one failed
-step. The views stage was fixed after the release (commit 52b9802): `make
-views` there writes the same views from the same final databases without
-that pin. Written so from run 18's final databases, both revisions' views
-pass `make views-check`, and the comparison passes, with the functional
-ports within 0.9 ps and the scan ports within 22 ps of the base's. The
-chip must take release 1.1's abstracts from that build, or drop the pin
-(Sarez-SCC integration notes, section 2).
+Every stage of run 19 repeated run 18's figures exactly, and every figure
+of the sign-off command's reports equals run 18's. The abstract has the
+106 signal pins, VDD and VSS, and no other pin.
+
+Commits after 34530a5 add two items to the layout check, the read-data
+registers' distance to their macro and the ring region's members, each
+with a selftest, derive the middle band's minimum in the specification,
+and change documents. The new items were run by hand on run 19's final
+databases of both revisions and passed, and each selftest failed on its
+damaged copy, but no whole release run has included them.
 
 The RTL is frozen at commit 1a98da4 (P = 14, latency 23 cycles, 38,956
 synthesized cells, 30,902 without ABC's buffers). Its specification's
@@ -61,7 +67,7 @@ database by the ECO stage.
 ## Targets
 
 The following table gives each target of the specification with its
-measured figure in each revision. Every figure is from run 18, from the
+measured figure in each revision. Every figure is from run 19, from the
 sign-off command's report or the named project check, with the metal fill
 in place.
 
@@ -88,7 +94,7 @@ in place.
 | ECO sum stage slack | at least 0.7 ns | +0.931 ns | consumed by the ECO |
 | ECO cells added plus moved | at most 250 | none | 230 by the sign-off goal (234 added, 0 moved, by `make eco-check`) |
 | ECO fill changes | only near the ECO's routes | none | 71,495 shapes changed, none more than 32 um from a changed route |
-| ECO views against the base's | same port timing | none | failed in run 18 on the abstract's pin `FILL`; functional ports within 0.9 ps, scan ports within 22 ps |
+| ECO views against the base's | same port timing | none | functional ports within 0.9 ps, scan ports within 22 ps (`make eco-views-compare`) |
 | DRC, LVS | no violation | none, LVS clean (density rules left to the chip) | none, LVS clean (density rules left to the chip) |
 | Power on the workload | none given | 53.0 mW, typical corner | 53.0 mW, typical corner |
 
@@ -99,9 +105,6 @@ name, with its figure and cause. Neither revision has one, so the list holds no 
 
 The following weaknesses are known and are not misses of a target.
 
-* Release 1.1's abstracts hold the pin `FILL`, and its ECO port-timing
-  comparison failed on it in run 18 (see above). The fix came after the
-  release and was not part of a whole release run.
 * The fill is extracted as grounded metal, the upper bound of what floating
   fill adds, and timed without fill as the lower bound. No extractor here
   takes it as floating.
@@ -124,8 +127,14 @@ The following weaknesses are known and are not misses of a target.
   only under the specification's reset rules (`make formal`,
   `runs/run10_mutant_survivors.rst`). The sign-off command's own proof
   counts it as a survivor, and its mutants check passes.
-* Findings F5, F7, F8 and F10 of the floorplan review remain open
-  (`doc/design_review.rst` section 3), all of low severity.
+* Finding F8 of the floorplan review remains open (`doc/design_review.rst`
+  section 3, low severity). The ring region's members are laid out in order
+  of name, not by their nets. In run 18's base revision the longest net
+  with only member pins spans 476.68 um (half-perimeter). The ring clock's
+  worst setup slack in run 19 is +18.613 ns.
+* The layout check holds the ring region's members only as the cells of the
+  floorplan's netlist. Of the 275 buffers that later stages added for the
+  ring units in run 19, 109 lie outside the region, up to 854.62 um away.
 
 ## Layout of the repository
 
@@ -185,7 +194,7 @@ clock tree, supply wires, fill and latency against the base, scan shift,
 the clock check at every corner, the layout targets, the port timing of the
 views against the base's, the GDS layers and the timing without fill), each
 with its selftest, and runs `signoff run signoff/sarez_scc_eco.toml`. Run
-18 took 3 hours and 4 minutes on eight threads. `make signoff RECORD=1` also writes
+19 took 3 hours and 3 minutes on eight threads. `make signoff RECORD=1` also writes
 the figures to `runs/signoff.csv`. Each miss stands in `signoff/pending`
 with its figure.
 
@@ -203,7 +212,7 @@ base, and shift the scan chains. The stage keeps the base's fill and fills
 again only the 20 um tiles that its changed routes touch. `doc/flow.rst`
 section 10 describes the stage,
 `runs/run11_eco_trial.rst` its trials on earlier databases and
-`runs/run18_release_1_1.rst` the release run.
+`runs/run19_release_1_1.rst` the release run.
 
 The block is flat, so there is no flat-timing script. The SDC sets no
 clock-path slew limit, so no script reads the slew on the clock tree. The
