@@ -135,6 +135,10 @@ The following weaknesses are known and are not misses of a target.
 * The layout check holds the ring region's members only as the cells of the
   floorplan's netlist. Of the 275 buffers that later stages added for the
   ring units in run 19, 109 lie outside the region, up to 854.62 um away.
+* The layout check's allowance of two rows for the read-data registers
+  (18.90 um from the pin edge) is not derived from timing. Its selftests
+  pass when the expected item fails, whatever else fails beside it. Each
+  damaged copy was seen by hand to fail in its own item only.
 
 ## Layout of the repository
 
