@@ -137,8 +137,9 @@ The following weaknesses are known and are not misses of a target.
   ring units in run 19, 109 lie outside the region, up to 854.62 um away.
 * The layout check's allowance of two rows for the read-data registers
   (18.90 um from the pin edge) is not derived from timing. Its selftests
-  pass when the expected item fails, whatever else fails beside it. Each
-  damaged copy was seen by hand to fail in its own item only.
+  pass when the expected item fails, whatever else fails beside it. The
+  ring and read-data copies were seen by hand to fail in their own item
+  only.
 
 ## Layout of the repository
 
