@@ -74,7 +74,7 @@ check-floorplan: place
 	@$(STAGE) $(BUILD)/check_floorplan "$(FP_DB) $(PLACE_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  $(OR) scripts/check_floorplan.tcl
 
-ci-flow: checks check-floorplan summary
+ci-flow: checks check-floorplan spares summary
 
 # Static IR-drop estimate on the placed design (not part of ci-flow).
 ir: place

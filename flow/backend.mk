@@ -2,6 +2,7 @@
 # backend.mk : scan, clock tree, routing, GDS and hand-off views
 # ============================================================================
 
+SPARES_DB      := $(BUILD)/spares/$(DESIGN).odb
 SCAN_DB        := $(BUILD)/scan/$(DESIGN).odb
 CTS_DB         := $(BUILD)/cts/$(DESIGN).odb
 CTS_REPAIR_DB  := $(BUILD)/cts_repair/$(DESIGN).odb
@@ -20,14 +21,20 @@ LAYER_MAP      := $(PLATFORM)/sg13g2.map
 RCX_RULES      := $(PLATFORM)/IHP_rcx_patterns.rules
 FILL_FILES     := flow/fill.tcl flow/metal_fill.json
 
-.PHONY: scan cts cts-repair grt route clock-balance route-repair route-eco final gds backend backend-summary clock-check \
+.PHONY: spares scan cts cts-repair grt route clock-balance route-repair route-eco final gds backend backend-summary clock-check \
         clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest backend-checks signoff \
         views pin-table views-check views-check-selftest abstract-trial \
         abstract-trial-selftest provision-check provision-check-selftest fill-bounds fill-bounds-selftest fill-capacitance clean-backend
 
 # ---- stages ---------------------------------------------------------------------------------------
-scan: place
-	@$(STAGE) $(BUILD)/scan "$(PLACE_DB) flow/scan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
+# Spare cell groups beside the grading tiles' sum stages and on a sparse grid, on free sites.
+spares: place
+	@$(STAGE) $(BUILD)/spares "$(PLACE_DB) flow/spares.tcl flow/spare_plan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
+	  $(OR) flow/spares.tcl
+	@tail -n 12 $(BUILD)/spares/groups.txt
+
+scan: spares
+	@$(STAGE) $(BUILD)/scan "$(SPARES_DB) flow/scan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
 	  $(OR) flow/scan.tcl
 
 cts: scan
@@ -86,7 +93,7 @@ backend: final
 
 backend-summary:
 	@{ printf "%-12s %8s %10s %8s %9s %8s %7s %9s %6s\n" stage wns_ns tns_ns hold_ns overflow drc cells area_um2 util; \
-	   cat $(foreach s,scan cts cts_repair grt route clock_balance route_repair route_eco final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
+	   cat $(foreach s,spares scan cts cts_repair grt route clock_balance route_repair route_eco final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
 	  | tee $(BUILD)/backend_summary.txt
 
 # ---- checks outside the sign-off command ---------------------------------------------------------------
@@ -196,7 +203,7 @@ signoff:
 	scripts/signoff.sh
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/clock_balance $(BUILD)/route_repair $(BUILD)/route_eco $(BUILD)/final \
+	rm -rf $(BUILD)/spares $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/clock_balance $(BUILD)/route_repair $(BUILD)/route_eco $(BUILD)/final \
 	       $(BUILD)/clock_check $(BUILD)/clock_check_selftest $(BUILD)/scan_sim $(BUILD)/scan_sim_selftest $(BUILD)/views \
 	       $(BUILD)/layout_check $(BUILD)/signoff_steps $(BUILD)/views_damaged \
 	       $(BUILD)/abstract_trial

@@ -91,6 +91,26 @@ set REPORT_CORNER       slow
 # otherwise pass repair at global route and then miss timing once extracted.
 set REPAIR_MAX_SLEW     0.9       ;# ns
 
+# ---- spare cells ----------------------------------------------------------------------------------
+# Needs per grading tile come from flow/spare_plan.tcl (make spare-mix); each tile holds this many times them.
+set SPARE_FACTOR        1.5
+set SPARE_GROUP_CELLS   35        ;# logic spares at most in one group of a tile
+set SPARE_FLOP          sg13g2_sdfrbpq_1
+set SPARE_FLOPS_PER_GATE 2        ;# in each grading tile, under each clock gate that the patch touches
+set SPARE_DIODE         sg13g2_antennanp
+set SPARE_DIODES        6         ;# in every tile group: 1.5 times the 4 diodes of the placement ECO
+set SPARE_DELAY_CELL    sg13g2_dlygate4sd3_1
+set SPARE_DELAYS        2         ;# in every tile group, for hold (the placement ECO needed none)
+set SPARE_TIE_LOADS     8         ;# inputs on one tie cell (the kit's fanout limit)
+set SPARE_RADIUS        60.0      ;# um around a tile's sum stage searched for free sites
+# Sparse grid for changes not yet known: one group in each cell of the grid that is not over a macro.
+set SPARE_GRID          {6 4}     ;# columns, rows
+set SPARE_GRID_GROUP    {sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
+                         sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1}
+set SPARE_GRID_FLOPS    1         ;# on the ungated pix_clk, each with a mux2 of its own as the hold path
+set SPARE_GRID_DIODES   2
+set SPARE_GRID_DELAYS   1
+
 # ---- scan ---------------------------------------------------------------------------------------
 set SCAN_CHAINS         6
 set SCAN_IN_PORTS       {scan_in*}

@@ -26,11 +26,16 @@ SLOW_STDCELL_LIB:= $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_LIBS))
 ECO_REMAP_SCRIPT:= +strash;&get,-n;&dch,-f;&nf,-R,15;&put;topo;stime,-c;buffer,-c,-N,8
 ECO_DONT_USE    := sg13g2_sighold 'sg13g2_dlygate*' 'sg13g2_lgcp*' 'sg13g2_slgcp*'
 
+# The spare types: the restricted synthesis of the patch may use these alone (specification, spare cells).
+SPARE_TYPES     := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
+                   sg13g2_mux2_1 sg13g2_buf_2
+SPARE_MIX_DIR   := $(BUILD)/spare_mix
+
 # RTL files of the patched copy, read from its design.json (paths from the project's root) when the recipe
 # runs, since eco-rtl writes it first.
 ECO_RTL_FILES = $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
 
-.PHONY: eco eco-synth eco-base eco-patch eco-route eco-final eco-check eco-check-selftest eco-scan-sim \
+.PHONY: spare-mix eco eco-synth eco-base eco-patch eco-route eco-final eco-check eco-check-selftest eco-scan-sim \
         eco-scan-sim-selftest eco-clock-check eco-clock-check-selftest eco-layout-check eco-layout-check-selftest \
         eco-views-compare eco-views-compare-selftest eco-checks clean-eco
 
@@ -41,6 +46,23 @@ eco-synth: eco-rtl
 	  sh -c "env OUT_DIR=$(ECO_DIR)/synth RTL_FILES='$$files' RTL_INC= yosys -c flow/synth.tcl && \
 	    yosys -q -p 'read_liberty -lib $(SLOW_LIBS); read_verilog $(ECO_SYNTH_V); write_json $(ECO_SYNTH_JSON)'"
 	@cat $(ECO_DIR)/synth/synth_cells.txt
+
+# The patch's cones on the base's synthesized netlist, mapped to the spare types alone and counted by tile into
+# flow/spare_plan.tcl. Fails while the committed plan differs from the fresh one.
+spare-mix: eco-synth floorplan
+	@$(STAGE) $(SPARE_MIX_DIR) "$(FP_DB) $(ECO_SYNTH_JSON) flow/eco_base.tcl flow/eco_patch.py flow/spare_mix.py $(SLOW_LIBS)" \
+	  "types=$(SPARE_TYPES) remap=$(ECO_REMAP_SCRIPT)" -- \
+	  sh -c 'env ECO_BASE_DB=$(FP_DB) ECO_BASE_OUT=$(SPARE_MIX_DIR) $(OR) flow/eco_base.tcl && \
+	    dont_use=$$(sed -n "s/^ *cell *( *\"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p" $(SLOW_STDCELL_LIB) | grep -v -x $(foreach t,$(SPARE_TYPES),-e $(t))) && \
+	    python3 flow/eco_patch.py --base $(SPARE_MIX_DIR)/connectivity.txt --new $(ECO_SYNTH_JSON) --liberty $(SLOW_LIBS) \
+	      --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
+	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(ECO_REMAP_SCRIPT)" --dont-use $$dont_use \
+	      --patch $(SPARE_MIX_DIR)/patch.tcl --report $(SPARE_MIX_DIR)/report.txt && \
+	    python3 flow/spare_mix.py --patch $(SPARE_MIX_DIR)/patch.tcl --connectivity $(SPARE_MIX_DIR)/connectivity.txt \
+	      --out $(SPARE_MIX_DIR)/spare_plan.tcl'
+	@grep -A4 '^spare_mix:' $(SPARE_MIX_DIR)/log
+	@diff flow/spare_plan.tcl $(SPARE_MIX_DIR)/spare_plan.tcl || \
+	  { echo "flow/spare_plan.tcl differs from $(SPARE_MIX_DIR)/spare_plan.tcl"; exit 1; }
 
 eco-base:
 	@$(STAGE) $(ECO_DIR)/base "$(ECO_BASE_DB) flow/eco_base.tcl $(LIB_TCL)" "" -- \

@@ -2,7 +2,7 @@
 # eco_base.tcl : connectivity and places of the base database
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
-set out $BUILD/eco/base
+set out [expr {[info exists ::env(ECO_BASE_OUT)] ? $::env(ECO_BASE_OUT) : "$BUILD/eco/base"}]
 file mkdir $out
 
 read_db $::env(ECO_BASE_DB)

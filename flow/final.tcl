@@ -11,6 +11,15 @@ load_db route_eco {slow fast}
 apply_dont_use
 if {[fill_net] eq "NULL"} { error "[stage_db route_eco] holds no metal fill" }
 
+# ---- spare cells: every one dont-touch in the hand-off ----------------------------------------------------------
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr spares
+}
+say "spare cells held dont-touch: $spares"
+
 # ---- fill: plain fill cells only (decap cells break M1.b next to the rails) -------------------------------
 filler_placement $FILL_CELLS
 global_connect

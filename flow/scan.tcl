@@ -6,7 +6,7 @@ set out $BUILD/scan
 file mkdir $out
 set_thread_count $THREADS
 
-load_db place {slow fast}
+load_db spares {slow fast}
 read_flow_sdc
 set_max_transition $REPAIR_MAX_SLEW [current_design]
 apply_rc

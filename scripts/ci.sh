@@ -33,6 +33,7 @@ step vector_cases      python3 model/gen_cases.py --check
 step signoff_function  signoff run signoff/sarez_scc.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step eco_rtl           make --no-print-directory eco-rtl
 step signoff_function_eco signoff run signoff/sarez_scc_eco.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco
+step spare_mix_current make --no-print-directory spare-mix THREADS="$threads"
 step eco_bench_fails_on_base_rtl make --no-print-directory eco-bench-selftest THREADS="$threads"
 step mutant_port_proofs make --no-print-directory formal
 step reset_xcheck      make --no-print-directory xcheck

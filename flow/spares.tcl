@@ -1,0 +1,328 @@
+# ============================================================================
+# spares.tcl : spare cell groups on free sites
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
+set out $BUILD/spares
+file mkdir $out
+set_thread_count $THREADS
+
+load_db place {slow fast}
+read_flow_sdc
+apply_rc
+
+set block [ord::get_db_block]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+lassign [site_size] site_w row_h
+
+# ---- free sites -------------------------------------------------------------------------------------
+# Each row's free intervals in um, from every placed cell, each macro with its halo, and the grading
+# tiles' channels, which the ECO provision keeps under 60% density.
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] rx ry
+  set box [$row getBBox]
+  lappend rows [list [um $ry] [$row getOrient] [um [$box xMin]] [um [$box xMax]]]
+}
+set rows [lsort -real -index 0 $rows]
+array set rows_at {}
+for {set i 0} {$i < [llength $rows]} {incr i} {
+  lappend rows_at([expr {round(([lindex $rows $i 0] - $core_y0) / $row_h)}]) $i
+}
+
+proc rows_under {y0 y1} {
+  set found {}
+  set first [expr {int(floor(($y0 - $::core_y0) / $::row_h + 1e-6))}]
+  set last [expr {int(ceil(($y1 - $::core_y0) / $::row_h - 1e-6)) - 1}]
+  for {set n $first} {$n <= $last} {incr n} {
+    if {[info exists ::rows_at($n)]} { lappend found {*}$::rows_at($n) }
+  }
+  return $found
+}
+
+array set taken {}
+proc take {x0 y0 x1 y1} {
+  foreach i [rows_under $y0 $y1] { lappend ::taken($i) [list $x0 $x1] }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  lassign [inst_box $inst] x0 y0 x1 y1
+  if {[[$inst getMaster] isBlock]} {
+    take [expr {$x0 - $MACRO_HALO}] [expr {$y0 - $MACRO_HALO}] [expr {$x1 + $MACRO_HALO}] [expr {$y1 + $MACRO_HALO}]
+  } else {
+    take $x0 $y0 $x1 $y1
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  take [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+set tiles [dict create]
+foreach macro [macro_insts] { dict lappend tiles [lindex [curve_of $macro] 0] [inst_box $macro] }
+set channels {}
+foreach tile $CTS_TIGHT_TILES {
+  lassign [lsort -real -index 1 [dict get $tiles $tile]] lower upper
+  lappend channels [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
+  take {*}[lindex $channels end]
+}
+
+array set free {}
+for {set i 0} {$i < [llength $rows]} {incr i} {
+  lassign [lindex $rows $i] ry orient rx0 rx1
+  set intervals {}
+  set x $rx0
+  set spans [expr {[info exists taken($i)] ? [lsort -real -index 0 $taken($i)] : {}}]
+  foreach span $spans {
+    lassign $span a b
+    if {$a > $x + 1e-6} { lappend intervals [list $x [expr {min($a, $rx1)}]] }
+    set x [expr {max($x, $b)}]
+    if {$x >= $rx1} break
+  }
+  if {$x < $rx1 - 1e-6} { lappend intervals [list $x $rx1] }
+  set free($i) $intervals
+}
+
+# The free site nearest a point that takes a cell of the given width: {distance row x}, or {}.
+proc nearest_site {tx ty width radius} {
+  set best {}
+  set order [lsort -real -index 1 [lmap i [rows_under [expr {$ty - $radius}] [expr {$ty + $radius}]] {
+    list $i [expr {abs([lindex $::rows $i 0] + $::row_h / 2 - $ty)}] }]]
+  foreach entry $order {
+    lassign $entry i dy
+    if {$best ne "" && $dy >= [lindex $best 0]} break
+    set rx0 [lindex $::rows $i 2]
+    foreach interval $::free($i) {
+      lassign $interval a b
+      set a [expr {$rx0 + ceil(($a - $rx0) / $::site_w - 1e-6) * $::site_w}]
+      if {$b - $a < $width - 1e-6} continue
+      set x [expr {min(max($tx - $width / 2, $a), $b - $width)}]
+      set x [expr {$rx0 + floor(($x - $rx0) / $::site_w + 1e-6) * $::site_w}]
+      if {$x < $a - 1e-6} { set x $a }
+      set d [expr {abs($x + $width / 2 - $tx) + $dy}]
+      if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $i $x] }
+    }
+  }
+  return $best
+}
+
+proc occupy {i x width} {
+  set kept {}
+  foreach interval $::free($i) {
+    lassign $interval a b
+    if {$x + $width <= $a + 1e-6 || $x >= $b - 1e-6} { lappend kept $interval; continue }
+    if {$x > $a + 1e-6} { lappend kept [list $a $x] }
+    if {$x + $width < $b - 1e-6} { lappend kept [list [expr {$x + $width}] $b] }
+  }
+  set ::free($i) $kept
+}
+
+# ---- groups ----------------------------------------------------------------------------------------
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "cell $name not in the libraries" }
+  return $master
+}
+
+# A group: {name target_x target_y cells}, each cell {master role clock_net}.
+set groups {}
+
+proc sum_stage_centre {tile} {
+  set xs {}
+  set ys {}
+  foreach inst [$::block getInsts] {
+    if {![string match "u_${tile}.value*" [string map {\\ ""} [$inst getName]]]} continue
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [inst_box $inst] x0 y0 x1 y1
+    lappend xs [expr {($x0 + $x1) / 2}]
+    lappend ys [expr {($y0 + $y1) / 2}]
+  }
+  if {![llength $xs]} { error "no sum-stage registers found in $tile" }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc gate_clock {tile stage} {
+  set gate [$::block findInst "u_${tile}.u_stage_${stage}_gate.u_cell"]
+  if {$gate eq "NULL"} { error "no clock gate u_${tile}.u_stage_${stage}_gate.u_cell" }
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} { error "[$gate getName] drives no clock" }
+  return $net
+}
+
+set pix_clock [[$block findBTerm $CTS_CLOCK_PORT] getNet]
+
+# Beside each grading tile's sum stage: its share of the patch times the factor, in groups of at most
+# SPARE_GROUP_CELLS logic cells, then flops under the patch's clock gates, diodes and delay cells.
+dict for {tile needs} $SPARE_PATCH_CELLS {
+  lassign [sum_stage_centre $tile] tx ty
+  set logic {}
+  foreach {master count} $needs {
+    if {$master eq $SPARE_FLOP} continue
+    for {set k 0} {$k < int(ceil($count * $SPARE_FACTOR))} {incr k} { lappend logic [list $master logic {}] }
+  }
+  set count [expr {int(ceil(double([llength $logic]) / $SPARE_GROUP_CELLS))}]
+  set flops {}
+  foreach stage $SPARE_PATCH_STAGES {
+    for {set k 0} {$k < $SPARE_FLOPS_PER_GATE} {incr k} { lappend flops [list $SPARE_FLOP flop [gate_clock $tile $stage]] }
+  }
+  for {set g 0} {$g < $count} {incr g} {
+    set cells {}
+    for {set k $g} {$k < [llength $logic]} {incr k $count} { lappend cells [lindex $logic $k] }
+    for {set k $g} {$k < [llength $flops]} {incr k $count} { lappend cells [lindex $flops $k] }
+    for {set k 0} {$k < $SPARE_DIODES} {incr k} { lappend cells [list $SPARE_DIODE diode {}] }
+    for {set k 0} {$k < $SPARE_DELAYS} {incr k} { lappend cells [list $SPARE_DELAY_CELL delay {}] }
+    lappend groups [list "${tile}_[expr {$g + 1}]" $tx $ty $cells]
+  }
+}
+
+# The sparse grid: one group in each grid cell whose centre is not over a macro, its halo or a grading
+# tile's channel.
+lassign $SPARE_GRID columns grid_rows
+for {set c 0} {$c < $columns} {incr c} {
+  for {set r 0} {$r < $grid_rows} {incr r} {
+    set gx [expr {$core_x0 + ($c + 0.5) * ($core_x1 - $core_x0) / $columns}]
+    set gy [expr {$core_y0 + ($r + 0.5) * ($core_y1 - $core_y0) / $grid_rows}]
+    set over 0
+    foreach macro [macro_insts] {
+      lassign [inst_box $macro] x0 y0 x1 y1
+      if {$gx > $x0 - $MACRO_HALO && $gx < $x1 + $MACRO_HALO && $gy > $y0 - $MACRO_HALO && $gy < $y1 + $MACRO_HALO} { set over 1 }
+    }
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {$gx > $x0 && $gx < $x1 && $gy > $y0 && $gy < $y1} { set over 1 }
+    }
+    if {$over} continue
+    set cells {}
+    foreach {master count} $SPARE_GRID_GROUP {
+      for {set k 0} {$k < $count} {incr k} { lappend cells [list $master logic {}] }
+    }
+    for {set k 0} {$k < $SPARE_GRID_FLOPS} {incr k} {
+      lappend cells [list $SPARE_FLOP flop $pix_clock]
+      lappend cells [list sg13g2_mux2_1 hold_mux $k]
+    }
+    for {set k 0} {$k < $SPARE_GRID_DIODES} {incr k} { lappend cells [list $SPARE_DIODE diode {}] }
+    for {set k 0} {$k < $SPARE_GRID_DELAYS} {incr k} { lappend cells [list $SPARE_DELAY_CELL delay {}] }
+    lappend groups [list "grid_[expr {$c + 1}]_[expr {$r + 1}]" $gx $gy $cells]
+  }
+}
+
+# ---- cells, ties and connections -----------------------------------------------------------------------
+# Every input is tied low through the group's own tie cells, at most SPARE_TIE_LOADS to a cell, but for
+# a flop's reset, tied high so that the flop shifts, and its scan pins, which the scan stage stitches.
+# A grid flop's D comes from its hold mux. Outputs stay open. Flops are left free of dont-touch until the
+# final stage, because the scan stage and the tree builder connect their pins.
+proc signal_inputs {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
+  }
+  return $pins
+}
+
+set spare_insts {}
+set hold_flops {}
+set report {}
+set fh [open $out/spares.txt w]
+foreach group $groups {
+  lassign $group name tx ty cells
+  set insts {}
+  set low_pins {}
+  set high_pins {}
+  set index 0
+  set hold_muxes {}
+  foreach cell $cells {
+    lassign $cell master role clock
+    set inst [odb::dbInst_create $block [master_of $master] [format "spare_%s_%02d" $name $index]]
+    incr index
+    lappend insts [list $inst $role]
+    switch -- $role {
+      flop {
+        [$inst findITerm CLK] connect $clock
+        lappend high_pins [$inst findITerm RESET_B]
+        if {$clock eq $pix_clock} {
+          lappend hold_flops $inst
+        } else {
+          lappend low_pins [$inst findITerm D]
+        }
+      }
+      hold_mux {
+        set flop [lindex $hold_flops end]
+        set net [odb::dbNet_create $block "[$flop getName]_D"]
+        [$inst findITerm X] connect $net
+        [$flop findITerm D] connect $net
+        $net setDoNotTouch 1
+        foreach pin {A0 A1 S} { lappend low_pins [$inst findITerm $pin] }
+      }
+      diode {}
+      default {
+        foreach pin [signal_inputs [master_of $master]] { lappend low_pins [$inst findITerm $pin] }
+      }
+    }
+  }
+  foreach {level pins master output} [list low $low_pins sg13g2_tielo L_LO high $high_pins sg13g2_tiehi L_HI] {
+    for {set k 0} {$k < [llength $pins]} {incr k $SPARE_TIE_LOADS} {
+      set tie [odb::dbInst_create $block [master_of $master] [format "spare_%s_tie_%s_%d" $name $level [expr {$k / $SPARE_TIE_LOADS}]]]
+      set net [odb::dbNet_create $block "[$tie getName]_level"]
+      [$tie findITerm $output] connect $net
+      foreach it [lrange $pins $k [expr {$k + $SPARE_TIE_LOADS - 1}]] { $it connect $net }
+      $net setDoNotTouch 1
+      set insts [linsert $insts 0 [list $tie tie]]
+    }
+  }
+
+  # Ties first, so that they stand in the middle of the group, then the rest by size, largest first.
+  set ordered [concat [lsearch -all -inline -index 1 $insts tie] \
+    [lsort -decreasing -command {apply {{a b} {
+      expr {[[[lindex $a 0] getMaster] getWidth] - [[[lindex $b 0] getMaster] getWidth]}}}} \
+      [lsearch -all -inline -not -index 1 $insts tie]]]
+  set farthest 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $ordered {
+    lassign $entry inst role
+    set width [um [[$inst getMaster] getWidth]]
+    set site [nearest_site $tx $ty $width $SPARE_RADIUS]
+    if {$site eq ""} { set site [nearest_site $tx $ty $width [expr {4 * $SPARE_RADIUS}]] }
+    if {$site eq ""} { error "no free site for [$inst getName] within [expr {4 * $SPARE_RADIUS}] um of its group" }
+    lassign $site d i x
+    lassign [lindex $rows $i] ry orient
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $ry]
+    $inst setPlacementStatus FIRM
+    if {$role ne "flop"} { $inst setDoNotTouch 1 }
+    occupy $i $x $width
+    set cx [expr {$x + $width / 2}]
+    set cy [expr {$ry + $row_h / 2}]
+    set farthest [expr {max($farthest, hypot($cx - $tx, $cy - $ty))}]
+    set sum_x [expr {$sum_x + $cx}]
+    set sum_y [expr {$sum_y + $cy}]
+    lappend spare_insts $inst
+    puts $fh [format "%-36s %-22s %-9s %-28s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] $role $name $x $ry]
+  }
+  set n [llength $ordered]
+  lappend report [format "group %-22s %3d cells for (%7.1f %6.1f): centre %5.1f um away, farthest cell %5.1f um" \
+    $name $n $tx $ty [expr {hypot($sum_x / $n - $tx, $sum_y / $n - $ty)}] $farthest]
+}
+close $fh
+global_connect
+
+# ---- report ------------------------------------------------------------------------------------------
+set by_master [dict create]
+set area 0.0
+foreach inst $spare_insts {
+  dict incr by_master [[$inst getMaster] getName]
+  set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+}
+set fh [open $out/groups.txt w]
+puts $fh [join $report \n]
+puts $fh "spare cells [llength $spare_insts] in [llength $groups] groups, [format %.0f $area] um2"
+dict for {master count} [lsort -stride 2 -index 0 $by_master] { puts $fh [format "  %-24s %4d" $master $count] }
+close $fh
+say [join $report "\n\[sarez\] "]
+say "spare cells [llength $spare_insts] in [llength $groups] groups, [format %.0f $area] um2"
+
+check_placement -verbose
+report_stage_summary spares $out/summary.txt
+estimate_parasitics -placement
+report_stage_timing spares $out
+record_stage spares $out
+write_db $out/$DESIGN.odb
