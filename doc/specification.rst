@@ -758,3 +758,94 @@ luma gain tile the first slope term is 0 and bits 3:0 of the second reach
 only sum bits below bit 8. Synthesis of the base revision removes those four
 registers. In the ECO revision the half at bit 7 lets bit 3 carry into
 bit 8, so its register stays, on the tile's stage 7+D clock gate.
+
+10.2 Spare cells
+----------------
+
+The base revision carries spare cells so that the ECO change of section
+10.1 can also be made in metal and via layers alone, once the base layers
+are committed to masks. Spares serve no function in the base revision.
+Every other cell of the block does. Each spare's inputs are tied through
+tie cells of its own group (at most 8 inputs a tie cell, the kit's fanout
+limit), its outputs are open, and it is held dont-touch. A spare flop's
+reset is tied high and its scan pins are stitched into the chains, so that
+it shifts like every other flop.
+
+The spare types are those that the change maps to when its cones are
+synthesised with only these cells allowed: ``inv_1``, ``nand2_1``,
+``nor2_1``, ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
+``buf_2`` and the block's scan flop ``sdfrbpq_1``. ``make spare-mix`` takes
+the ECO patch's fan-in cones as the placement ECO takes them, maps them to
+those types, counts them by grading tile and writes the counts to
+``flow/spare_plan.tcl``. It fails while the committed file differs from a
+fresh one. The counts are given in the following table.
+
+==========================  ===============  ===============  ================
+Type                        grade_rotation   grade_hue_gain   grade_luma_gain
+==========================  ===============  ===============  ================
+``a21oi_1``                 8                26               26
+``o21ai_1``                 12               16               7
+``inv_1``                   20               20               10
+``nand2_1``                 14               6                10
+``nor2_1``                  13               8                7
+``xnor2_1``                 8                11               12
+``xor2_1``                  8                6                5
+``buf_2``                   0                4                4
+``sdfrbpq_1``               0                0                1
+Total                       83               97               82
+==========================  ===============  ===============  ================
+
+The registers that the change rewires or adds lie on the stage 7+D and 8+D
+clock gates of the tiles. A spare flop can serve only a register of its own
+clock gate, because the sinks of the tree are frozen, so each grading tile
+holds two spare flops under each of those two gates.
+
+The spares are placed after global placement by the ``spares`` stage,
+which finds free sites by querying the placed rows. It keeps off every
+macro's halo and the three grading channels, whose density the ECO
+provision limits. The plan is given in the following table.
+
+=========================  ==================================================
+Item                       Plan
+=========================  ==================================================
+Tile groups                1.5 times each type of the tile's count, at most
+                           35 logic spares a group, centred on the mean place
+                           of the tile's sum-stage (``value``) registers
+Tile flops                 2 on the stage 7+D gate and 2 on the stage 8+D
+                           gate of each tile, spread over the tile's groups
+Repair cells               6 ``antennanp`` diodes (1.5 times the 4 diodes of
+                           the placement ECO) and 2 ``dlygate4sd3_1`` delay
+                           cells in every tile group, since the metal-only
+                           ECO may add neither
+Sparse grid                one group in each cell of a 6 by 4 grid over the
+                           core whose centre is clear of macros and grading
+                           channels: 2 ``inv_1``, one of each other logic
+                           type, one flop on the ungated ``pix_clk`` with a
+                           ``mux2_1`` of its own as its hold path, 2 diodes
+                           and 1 delay cell
+=========================  ==================================================
+
+On run 19's placement the stage placed 13 tile groups and 20 grid groups,
+1,019 cells of 10,857 um2, which adds 0.49 points of utilization. The tile
+groups' centres lie within 26 um of their sum stages and their farthest
+cells within 71 um. ``make spare-inventory`` lists every spare of the
+final database with its type, place and group, and for a flop its clock
+gate and chain.
+
+10.3 Metal-only ECO
+-------------------
+
+The metal-only ECO revision (``sarez_scc_eco_metal``) is built from the
+same patch as the placement ECO and has its function. It serves an
+approval that comes after the base layers are on masks. The placement ECO
+serves an approval before that.
+
+The ECO stage works on the base revision's final database. The patch's
+cones are synthesised to the spare types, and each new gate is bound to the
+nearest free spare of its type, measured from its loads and drivers. A new
+register is bound to a spare flop on the clock gate that its RTL register
+has, and keeps the spare's instance name. Gates that the change leaves
+without loads stay in place, their inputs move to tie nets and they become
+spares. Only the changed nets are routed again, and the fill is refilled
+where their routes changed. No cell is added, moved or resized, so antenna
+violations are repaired with spare diodes and hold with spare delay cells.
