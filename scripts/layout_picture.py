@@ -54,7 +54,9 @@ with open(boxes) as handle:  # noqa: F821
                 break
         top.shapes(layer).insert(box)
 if die_box is None:
-    sys.exit("layout_picture: no die line in " + boxes)  # noqa: F821
+    # Under klayout -r, sys.exit with a message ends with status 0 and prints nothing.
+    sys.stderr.write("layout_picture: no die line in %s\n" % boxes)  # noqa: F821
+    sys.exit(1)
 
 # View
 view = pya.LayoutView()
