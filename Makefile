@@ -164,6 +164,19 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/$(PICTURE_STAGE)/instances.csv \
 	  -rd png=$(BUILD)/$(PICTURE_STAGE)/placement.png -rd width=$(PICTURE_WIDTH)
 
+# make floorplan-picture writes $(BUILD)/final/floorplan.png: cells by unit, SRAMs, ring region, pixel
+# clock trunk and tree, pins and spare cells (FLOORPLAN_DB names another database)
+FLOORPLAN_DB  ?= $(BUILD)/final/$(DESIGN).odb
+FLOORPLAN_PNG ?= $(BUILD)/final/floorplan.png
+.PHONY: floorplan-picture
+floorplan-picture:
+	@mkdir -p $(dir $(FLOORPLAN_PNG))
+	PICTURE_DB=$(FLOORPLAN_DB) PICTURE_CSV=$(FLOORPLAN_PNG:.png=.csv) \
+	  $(OR) scripts/floorplan_boxes.tcl > $(FLOORPLAN_PNG:.png=.log) 2>&1 || { tail -n 5 $(FLOORPLAN_PNG:.png=.log); exit 1; }
+	@grep '^\[sarez\]' $(FLOORPLAN_PNG:.png=.log)
+	klayout -zz -r scripts/floorplan_picture.py -rd boxes=$(FLOORPLAN_PNG:.png=.csv) -rd png=$(FLOORPLAN_PNG) \
+	  -rd width=$(PICTURE_WIDTH)
+
 # Slack by path group and tile channel density of one stage, into $(BUILD)/$(REPORT_STAGE)/path_groups.txt
 REPORT_STAGE ?= place
 .PHONY: report-paths
