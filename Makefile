@@ -200,3 +200,4 @@ clock-picture:
 include flow/backend.mk
 include eco/rtl.mk
 include flow/eco.mk
+include flow/eco_metal.mk

@@ -23,7 +23,7 @@ FILL_FILES     := flow/fill.tcl flow/metal_fill.json
 
 .PHONY: spares scan cts cts-repair grt route clock-balance route-repair route-eco final gds backend backend-summary clock-check \
         clock-check-selftest scan-sim scan-sim-selftest layout-check gds-check gds-check-selftest backend-checks signoff \
-        views pin-table views-check views-check-selftest abstract-trial \
+        views spare-inventory pin-table views-check views-check-selftest abstract-trial \
         abstract-trial-selftest provision-check provision-check-selftest fill-bounds fill-bounds-selftest fill-capacitance clean-backend
 
 # ---- stages ---------------------------------------------------------------------------------------
@@ -225,6 +225,13 @@ views: $(VIEWS_FROM)
 	    for mode in func shift; do VIEW_MODE=$$mode $(OR) flow/views.tcl || exit 1; done; \
 	    cp $(VIEWS_GDS) $(VIEWS_DIR)/$(DESIGN).gds'
 	@ls -l $(VIEWS_DIR)
+
+# Every spare cell of the revision, with its place and, for a flop, clock gate and scan chain.
+spare-inventory: $(VIEWS_FROM)
+	@mkdir -p $(VIEWS_DIR)
+	INVENTORY_DB=$(VIEWS_DB) INVENTORY_CHAINS=$(BUILD)/scan/chains.txt INVENTORY_CSV=$(VIEWS_DIR)/$(DESIGN)_spares.csv \
+	  $(OR) scripts/spare_inventory.tcl > $(VIEWS_DIR)/spare_inventory.log 2>&1 || { tail -n 5 $(VIEWS_DIR)/spare_inventory.log; exit 1; }
+	@grep '^\[sarez\]' $(VIEWS_DIR)/spare_inventory.log
 
 # The pin order table of doc/integration.rst, rewritten from the revision's abstract.
 pin-table: views

@@ -7,17 +7,20 @@ ECO_BASE_DB     ?= $(FINAL_DB)
 ECO_BASE_CHAINS ?= $(BUILD)/scan/chains.txt
 ECO_DESIGN_JSON ?= $(ECO_COPY_JSON)
 ECO_CELL_LIMIT  ?= 250
-ECO_LATENCY     ?= 23
 ECO_SYNTH_V     := $(ECO_DIR)/synth/$(DESIGN).v
 ECO_SYNTH_JSON  := $(ECO_DIR)/synth/$(DESIGN).json
 ECO_CONNECTIVITY:= $(ECO_DIR)/base/connectivity.txt
 ECO_PATCH       := $(ECO_DIR)/patch/patch.tcl
 ECO_ROUTE_DB    := $(ECO_DIR)/route/$(DESIGN).odb
-ECO_CHAINS      := $(ECO_DIR)/route/chains.txt
-ECO_FINAL_DB    := $(ECO_DIR)/final/$(DESIGN).odb
-ECO_FINAL_GDS   := $(ECO_DIR)/final/$(DESIGN).gds
-ECO_FINAL_V     := $(ECO_DIR)/final/$(DESIGN).v
-ECO_FINAL_SDF   := $(ECO_DIR)/final/$(DESIGN).sdf
+# The checks below judge the revision in ECO_OUT, built by the target ECO_FROM: the placement ECO by default,
+# the metal-only one with ECO_OUT=$(BUILD)/eco_metal ECO_FROM=eco-metal-final (see scripts/signoff.sh).
+ECO_OUT         ?= $(ECO_DIR)
+ECO_FROM        ?= eco-final
+ECO_CHAINS      ?= $(ECO_OUT)/route/chains.txt
+ECO_FINAL_DB    := $(ECO_OUT)/final/$(DESIGN).odb
+ECO_FINAL_GDS   := $(ECO_OUT)/final/$(DESIGN).gds
+ECO_FINAL_V     := $(ECO_OUT)/final/$(DESIGN).v
+ECO_FINAL_SDF   := $(ECO_OUT)/final/$(DESIGN).sdf
 SLOW_LIBS       := $(filter %slow_1p08V_125C.lib,$(KIT_LIBS))
 SLOW_STDCELL_LIB:= $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_LIBS))
 # The copied logic is mapped again for delay by &nf, whose relaxation of 15% over the best delay recovers
@@ -53,10 +56,9 @@ spare-mix: eco-synth floorplan
 	@$(STAGE) $(SPARE_MIX_DIR) "$(FP_DB) $(ECO_SYNTH_JSON) flow/eco_base.tcl flow/eco_patch.py flow/spare_mix.py $(SLOW_LIBS)" \
 	  "types=$(SPARE_TYPES) remap=$(ECO_REMAP_SCRIPT)" -- \
 	  sh -c 'env ECO_BASE_DB=$(FP_DB) ECO_BASE_OUT=$(SPARE_MIX_DIR) $(OR) flow/eco_base.tcl && \
-	    dont_use=$$(sed -n "s/^ *cell *( *\"\{0,1\}\(sg13g2_[a-z0-9_]*\).*/\1/p" $(SLOW_STDCELL_LIB) | grep -v -x $(foreach t,$(SPARE_TYPES),-e $(t))) && \
 	    python3 flow/eco_patch.py --base $(SPARE_MIX_DIR)/connectivity.txt --new $(ECO_SYNTH_JSON) --liberty $(SLOW_LIBS) \
 	      --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(ECO_REMAP_SCRIPT)" --dont-use $$dont_use \
+	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(ECO_REMAP_SCRIPT)" --allow-only $(SPARE_TYPES) \
 	      --patch $(SPARE_MIX_DIR)/patch.tcl --report $(SPARE_MIX_DIR)/report.txt && \
 	    python3 flow/spare_mix.py --patch $(SPARE_MIX_DIR)/patch.tcl --connectivity $(SPARE_MIX_DIR)/connectivity.txt \
 	      --out $(SPARE_MIX_DIR)/spare_plan.tcl'
@@ -87,50 +89,50 @@ eco-final: eco-route
 	  $(LAYER_MAP)" "threads=$(THREADS)" -- \
 	  sh -c 'env ECO_BASE_DB=$(ECO_BASE_DB) $(OR) flow/eco_final.tcl && klayout -zz -r flow/stream.py \
 	    -rd def_file=$(ECO_DIR)/final/$(DESIGN).def -rd top_cell=$(DESIGN) -rd layer_map=$(LAYER_MAP) \
-	    -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd out_file=$(ECO_FINAL_GDS)'
+	    -rd lef_files="$(KIT_LEFS)" -rd gds_files="$(KIT_GDS)" -rd out_file=$(ECO_DIR)/final/$(DESIGN).gds'
 	@cat $(ECO_DIR)/final/record.txt
 
 eco: eco-final
 
 # ---- checks outside the sign-off command ----------------------------------------------------------------------
 # Cells added, removed and moved, the clock tree, the supply wires and the latency against the base.
-eco-check: eco-final
-	@mkdir -p $(ECO_DIR)/check
-	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_FINAL_DB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_LATENCY=$(ECO_LATENCY) \
-	  ECO_REPORT=$(ECO_DIR)/check/report.txt $(OR) scripts/check_eco.tcl > $(ECO_DIR)/check/log 2>&1 \
-	  || { grep '^\[sarez\]' $(ECO_DIR)/check/log; tail -n 5 $(ECO_DIR)/check/log; exit 1; }
-	@grep '^\[sarez\]' $(ECO_DIR)/check/log
+eco-check: $(ECO_FROM)
+	@mkdir -p $(ECO_OUT)/check
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_FINAL_DB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	  ECO_REPORT=$(ECO_OUT)/check/report.txt $(OR) scripts/check_eco.tcl > $(ECO_OUT)/check/log 2>&1 \
+	  || { grep '^\[sarez\]' $(ECO_OUT)/check/log; tail -n 5 $(ECO_OUT)/check/log; exit 1; }
+	@grep '^\[sarez\]' $(ECO_OUT)/check/log
 
 # Each part of the check must fail on an ECO database spoilt in that part alone.
-eco-check-selftest: eco-final
-	@mkdir -p $(ECO_DIR)/check_selftest
+eco-check-selftest: $(ECO_FROM)
+	@mkdir -p $(ECO_OUT)/check_selftest
 	@for item in "cells:cells added plus moved" "clock:clock cells as in the base" "supply:supply wires" "fill:fill changed only" "latency:latency"; do \
-	  part=$${item%%:*}; failure=$${item#*:}; log=$(ECO_DIR)/check_selftest/$$part.log; \
+	  part=$${item%%:*}; failure=$${item#*:}; log=$(ECO_OUT)/check_selftest/$$part.log; \
 	  if CHECK_ECO_DAMAGE=$$part ECO_BASE_DB=$(ECO_BASE_DB) ECO_DB=$(ECO_FINAL_DB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
-	       ECO_LATENCY=$(ECO_LATENCY) $(OR) scripts/check_eco.tcl > $$log 2>&1; then \
+	       $(OR) scripts/check_eco.tcl > $$log 2>&1; then \
 	    echo "ECO check passed a database spoilt in $$part"; exit 1; \
 	  elif grep -q "FAIL: $$failure" $$log; then \
 	    echo "ECO check fails on spoilt $$part: good ($$(grep -m1 "FAIL: $$failure" $$log | sed 's/.*FAIL: //'))"; \
 	  else tail -n 20 $$log; echo "ECO check could not run on spoilt $$part"; exit 1; fi; \
 	done
 
-eco-scan-sim: eco-final
-	scripts/scan_shift.sh $(ECO_FINAL_V) $(ECO_FINAL_SDF) $(ECO_CHAINS) $(ECO_DIR)/scan_sim
+eco-scan-sim: $(ECO_FROM)
+	scripts/scan_shift.sh $(ECO_FINAL_V) $(ECO_FINAL_SDF) $(ECO_CHAINS) $(ECO_OUT)/scan_sim
 
-eco-scan-sim-selftest: eco-final
-	scripts/scan_shift.sh --selftest $(ECO_FINAL_V) $(ECO_FINAL_SDF) $(ECO_CHAINS) $(ECO_DIR)/scan_sim_selftest
+eco-scan-sim-selftest: $(ECO_FROM)
+	scripts/scan_shift.sh --selftest $(ECO_FINAL_V) $(ECO_FINAL_SDF) $(ECO_CHAINS) $(ECO_OUT)/scan_sim_selftest
 
 # ---- the base revision's own checks on the ECO revision ------------------------------------------------------
 # The ECO routes the upper tree's wide-wire nets afresh, so the tree is measured again, each corner alone.
-eco-clock-check: eco-final
-	@$(STAGE) $(ECO_DIR)/clock_check "$(ECO_FINAL_DB) scripts/check_clock_tree.tcl $(STAGE_LIBS) $(RCX_RULES)" "" -- \
-	  sh -c 'failed=0; for corner in slow typ fast; do BUILD=$(ECO_DIR) CHECK_DB=$(ECO_FINAL_DB) CHECK_CORNER=$$corner \
+eco-clock-check: $(ECO_FROM)
+	@$(STAGE) $(ECO_OUT)/clock_check "$(ECO_FINAL_DB) scripts/check_clock_tree.tcl $(STAGE_LIBS) $(RCX_RULES)" "" -- \
+	  sh -c 'failed=0; for corner in slow typ fast; do BUILD=$(ECO_OUT) CHECK_DB=$(ECO_FINAL_DB) CHECK_CORNER=$$corner \
 	    $(OR) scripts/check_clock_tree.tcl || failed=1; done; exit $$failed'
 
-eco-clock-check-selftest: eco-final
-	@mkdir -p $(ECO_DIR)/clock_check_selftest
-	@log=$(ECO_DIR)/clock_check_selftest/log; \
-	if BUILD=$(ECO_DIR)/clock_check_selftest CHECK_DB=$(ECO_FINAL_DB) CHECK_CORNER=slow CHECK_DAMAGE=1 \
+eco-clock-check-selftest: $(ECO_FROM)
+	@mkdir -p $(ECO_OUT)/clock_check_selftest
+	@log=$(ECO_OUT)/clock_check_selftest/log; \
+	if BUILD=$(ECO_OUT)/clock_check_selftest CHECK_DB=$(ECO_FINAL_DB) CHECK_CORNER=slow CHECK_DAMAGE=1 \
 	    $(OR) scripts/check_clock_tree.tcl > $$log 2>&1; then \
 	  echo "clock check passed a damaged ECO tree"; exit 1; \
 	elif grep -q 'FAIL: slow: .* clock .* read-data registers' $$log; then \
@@ -138,18 +140,18 @@ eco-clock-check-selftest: eco-final
 	else tail -n 20 $$log; echo "clock check could not run on the ECO database"; exit 1; fi
 
 # The floorplan items read the base's floorplan database, which the ECO revision shares.
-eco-layout-check: eco-final
-	@$(STAGE) $(ECO_DIR)/layout_check "$(FP_DB) $(ECO_FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
+eco-layout-check: $(ECO_FROM)
+	@$(STAGE) $(ECO_OUT)/layout_check "$(FP_DB) $(ECO_FINAL_DB) scripts/check_floorplan.tcl $(LIB_TCL) $(SDC_FUNC) $(KIT_LIBS)" "" -- \
 	  env FLOORPLAN_DB=$(FP_DB) PLACE_DB=$(ECO_FINAL_DB) $(OR) scripts/check_floorplan.tcl
 
 # Copies of the ECO database, with the last grading channel overfilled, pix_clk lifted off the south edge,
 # a ring node register moved out of the ring region or a read-data register moved from its macro, must each
 # fail in that item.
-eco-layout-check-selftest: eco-final
-	@mkdir -p $(ECO_DIR)/layout_check_selftest
+eco-layout-check-selftest: $(ECO_FROM)
+	@mkdir -p $(ECO_OUT)/layout_check_selftest
 	@for item in "density:channel density" "pin:ports on edge S" "ring:ring region" "anchor:read-data registers within"; do \
-	  damage=$${item%%:*}; failure=$${item#*:}; log=$(ECO_DIR)/layout_check_selftest/$$damage.log; \
-	  db=$(ECO_DIR)/layout_check_selftest/$$damage.odb; \
+	  damage=$${item%%:*}; failure=$${item#*:}; log=$(ECO_OUT)/layout_check_selftest/$$damage.log; \
+	  db=$(ECO_OUT)/layout_check_selftest/$$damage.odb; \
 	  DAMAGE=$$damage DAMAGE_SOURCE_DB=$(ECO_FINAL_DB) DAMAGE_DB=$$db $(OR) scripts/layout_damage.tcl > $$log 2>&1 \
 	    || { tail -n 20 $$log; echo "the ECO database could not be spoilt in $$damage"; exit 1; }; \
 	  if FLOORPLAN_DB=$(FP_DB) PLACE_DB=$$db $(OR) scripts/check_floorplan.tcl >> $$log 2>&1; then \
@@ -162,14 +164,14 @@ eco-layout-check-selftest: eco-final
 
 # Port timing and pins of the ECO views against the base's. Both folders come from make views, which this
 # target does not run, so a missing view fails it.
-ECO_VIEWS_DIR  := $(BUILD)/views/eco
+ECO_VIEWS_DIR  ?= $(BUILD)/views/eco
 BASE_VIEWS_DIR := $(BUILD)/views/base
 
 eco-views-compare:
 	python3 scripts/compare_views.py $(BASE_VIEWS_DIR) $(ECO_VIEWS_DIR)
 
 eco-views-compare-selftest:
-	python3 scripts/compare_views.py --selftest $(BASE_VIEWS_DIR) $(ECO_VIEWS_DIR) $(ECO_DIR)/views_damaged
+	python3 scripts/compare_views.py --selftest $(BASE_VIEWS_DIR) $(ECO_VIEWS_DIR) $(ECO_OUT)/views_damaged
 
 eco-checks: eco-check eco-check-selftest eco-scan-sim eco-scan-sim-selftest eco-clock-check eco-clock-check-selftest \
             eco-layout-check eco-layout-check-selftest

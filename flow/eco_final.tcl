@@ -2,11 +2,12 @@
 # eco_final.tcl : fill, final database, DEF and netlist of the ECO
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
-set out $BUILD/eco/final
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$BUILD/eco"}]
+set out $eco_dir/final
 file mkdir $out
 set_thread_count $THREADS
 
-read_db $BUILD/eco/route/$DESIGN.odb
+read_db $eco_dir/route/$DESIGN.odb
 load_libs {slow fast}
 apply_dont_use
 
@@ -14,6 +15,9 @@ apply_dont_use
 # Every fill cell of the base goes back under its own name and place unless a new cell covers part of it;
 # new fill cells, under a prefix of their own, take the gaps that remain.
 set block [ord::get_db_block]
+if {[info exists ::env(ECO_KEEP_FILL)] && $::env(ECO_KEEP_FILL)} {
+  say "fill cells kept as the base's: no cell was added or moved"
+} else {
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE_DB)
 set base_block [[$base_db getChip] getBlock]
@@ -46,6 +50,7 @@ set before [llength [$block getInsts]]
 filler_placement -prefix ECO_FILLER_ $FILL_CELLS
 say "fill cells of the base restored $restored, left out $dropped, new [expr {[llength [$block getInsts]] - $before}]"
 global_connect
+}
 check_placement -verbose
 
 # ---- outputs, written before extraction, which drops the router's patches -------------------------------
@@ -63,7 +68,7 @@ report_stage_timing eco_final $out
 write_sdf -scene slow -include_typ -no_timestamp -no_version $out/$DESIGN.sdf
 
 # ---- the ECO's own endpoints ------------------------------------------------------------------------------
-set fh [open $BUILD/eco/route/patch_cells.txt]
+set fh [open $eco_dir/route/patch_cells.txt]
 set endpoints {}
 foreach line [split [read $fh] \n] {
   if {[regexp {^endpoints (.*)$} $line -> names]} {
@@ -77,7 +82,7 @@ report_checks -path_delay min -scenes fast -to $endpoints -group_path_count 5 -d
 set worst_setup [tcl::mathfunc::min {*}[lmap pin $endpoints {get_property $pin slack_max}]]
 say "ECO endpoints: [llength $endpoints], worst setup slack [format %.3f $worst_setup] ns (slow)"
 
-set fh [open $BUILD/eco/route/markers.txt]
+set fh [open $eco_dir/route/markers.txt]
 set markers [string trim [read $fh]]
 close $fh
 record_stage eco_final $out - $markers

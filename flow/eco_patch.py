@@ -211,7 +211,12 @@ def main():
                         help="map the copied logic again with ABC, against this Liberty")
     parser.add_argument("--remap-script", default="+strash;dch;map -a;topo")
     parser.add_argument("--dont-use", nargs="*", default=[])
+    parser.add_argument("--allow-only", nargs="*", default=[],
+                        help="the remap may use these cells alone (the spare types)")
     args = parser.parse_args()
+    if args.allow_only:
+        remap_cells = read_liberty([args.remap]) if args.remap else {}
+        args.dont_use += sorted(name for name in remap_cells if name not in args.allow_only)
 
     library = read_liberty(args.liberty)
     functions = {}
@@ -232,7 +237,8 @@ def main():
     registers_base = {n for n, c in base.cells.items() if library.get(c["master"], {}).get("sequential")}
     registers_new = {n for n, c in new.cells.items() if library.get(c["master"], {}).get("sequential")}
     added_registers = sorted(registers_new - registers_base)
-    removed_registers = sorted(n for n in registers_base - registers_new if not n.startswith("scan_lockup_"))
+    removed_registers = sorted(n for n in registers_base - registers_new
+                               if not n.startswith("scan_lockup_") and not n.startswith("spare_"))
 
     # ---- added registers that equal a base register ----
     # Synthesis merges registers of equal next state and clock, and may merge others in the new

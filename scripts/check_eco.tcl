@@ -12,7 +12,6 @@ read_db $::env(ECO_DB)
 set base [[$base_db getChip] getBlock]
 set eco  [ord::get_db_block]
 set limit  [expr {[info exists ::env(ECO_CELL_LIMIT)] ? $::env(ECO_CELL_LIMIT) : 250}]
-set latency [expr {[info exists ::env(ECO_LATENCY)] ? $::env(ECO_LATENCY) : 23}]
 set damage [expr {[info exists ::env(CHECK_ECO_DAMAGE)] ? $::env(CHECK_ECO_DAMAGE) : ""}]
 set report [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "/dev/null"}]
 set fh [open $report w]
@@ -119,6 +118,9 @@ foreach name [lsort $added] { puts $fh "  added $name [lindex [dict get $after $
 foreach name [lsort $removed] { puts $fh "  removed $name [lindex [dict get $before $name] 0]" }
 expect {[llength $added] + [llength $moved] <= $limit} "cells added plus moved [expr {[llength $added] + [llength $moved]}], at most $limit"
 expect {[llength $moved] == 0} "no base cell moved"
+if {$limit == 0} {
+  expect {[llength $removed] + [llength $resized] == 0} "no base cell removed or resized (a metal-only change)"
+}
 
 # ---- clock tree -------------------------------------------------------------------------------------------------
 # Clock cells drive clock nets and are not registers; a leaf is a clock net with register or macro clock pins.
@@ -320,19 +322,24 @@ proc register_depth {block} {
   }
   return $depth
 }
-set outputs {}
-foreach bt [$eco getBTerms] {
-  if {[string match m_axis_* [$bt getName]] && [$bt getNet] ne "NULL"} { lappend outputs [$bt getName] }
+# The ECO adds no stage, so its latency must equal the base's as measured here.
+proc latency_counts {block} {
+  set depth [register_depth $block]
+  set counts [dict create]
+  foreach bt [$block getBTerms] {
+    if {![string match m_axis_* [$bt getName]] || [$bt getNet] eq "NULL"} continue
+    set net [$bt getNet]
+    if {![dict exists $depth [$net getName]]} continue
+    dict lappend counts [dict get $depth [$net getName]] [$bt getName]
+  }
+  return $counts
 }
-set eco_depth [register_depth $eco]
-set counts [dict create]
-foreach name $outputs {
-  set net [[$eco findBTerm $name] getNet]
-  if {![dict exists $eco_depth [$net getName]]} continue
-  dict lappend counts [dict get $eco_depth [$net getName]] $name
-}
+set base_counts [latency_counts $base]
+set counts [latency_counts $eco]
+dict for {stages names} $base_counts { note [format "%-24s %6d  %s" "base latency, outputs" $stages "[llength $names] of m_axis_*"] }
 dict for {stages names} $counts { note [format "%-24s %6d  %s" "latency, outputs" $stages "[llength $names] of m_axis_*"] }
-expect {[dict keys $counts] eq [list $latency]} "latency $latency cycles at every video output"
+expect {[dict size $base_counts] == 1 && [dict keys $counts] eq [dict keys $base_counts]} \
+  "latency [dict keys $counts] cycles at every video output, the base's [dict keys $base_counts]"
 
 close $fh
 finish_checks check_eco

@@ -62,7 +62,7 @@ signoff_command() {
 }
 
 # Build
-if ! step build make --no-print-directory final views THREADS="$threads"; then
+if ! step build make --no-print-directory final views spare-inventory THREADS="$threads"; then
     echo "the block did not build; nothing else is judged"
     exit 1
 fi
@@ -111,6 +111,32 @@ if step eco_build make --no-print-directory eco views REVISION=eco VIEWS_DB="$bu
     step eco_timing_without_fill_fails_on_bad_input make --no-print-directory fill-bounds-selftest \
         FILL_BOUNDS_DB="$build/eco/final/sarez_scc.odb" FILL_BOUNDS_DIR="$build/eco/fill_bounds"
     signoff_command signoff_eco signoff/sarez_scc_eco.toml
+fi
+
+# Metal-only ECO revision, on the base revision's spare cells
+metal=(ECO_OUT="$build/eco_metal" ECO_FROM=eco-metal-final ECO_CELL_LIMIT=0 ECO_CHAINS="$build/scan/chains.txt")
+if step eco_metal_build make --no-print-directory eco-metal views spare-inventory REVISION=eco_metal \
+        VIEWS_DB="$build/eco_metal/final/sarez_scc.odb" VIEWS_FROM=eco-metal-final THREADS="$threads"; then
+    step eco_metal_changes             make --no-print-directory eco-check "${metal[@]}"
+    step eco_metal_changes_fail_on_bad_input make --no-print-directory eco-check-selftest "${metal[@]}"
+    step eco_metal_scan_shift          make --no-print-directory eco-scan-sim "${metal[@]}"
+    step eco_metal_scan_shift_fails_on_cut_chain make --no-print-directory eco-scan-sim-selftest "${metal[@]}"
+    step eco_metal_clock_tree          make --no-print-directory eco-clock-check "${metal[@]}"
+    step eco_metal_clock_tree_fails_on_bad_input make --no-print-directory eco-clock-check-selftest "${metal[@]}"
+    step eco_metal_layout_targets      make --no-print-directory eco-layout-check "${metal[@]}"
+    step eco_metal_layout_targets_fail_on_bad_input make --no-print-directory eco-layout-check-selftest "${metal[@]}"
+    step eco_metal_port_timing         make --no-print-directory eco-views-compare "${metal[@]}" \
+        ECO_VIEWS_DIR="$build/views/eco_metal"
+    step eco_metal_port_timing_fails_on_bad_input make --no-print-directory eco-views-compare-selftest "${metal[@]}" \
+        ECO_VIEWS_DIR="$build/views/eco_metal"
+    step eco_metal_gds_layers          make --no-print-directory gds-check GDS_CHECK_FILE="$build/eco_metal/final/sarez_scc.gds"
+    step eco_metal_gds_layers_fail_on_bad_input make --no-print-directory gds-check-selftest \
+        GDS_CHECK_FILE="$build/eco_metal/final/sarez_scc.gds"
+    step eco_metal_timing_without_fill make --no-print-directory fill-bounds FILL_BOUNDS_DB="$build/eco_metal/final/sarez_scc.odb" \
+        FILL_BOUNDS_DIR="$build/eco_metal/fill_bounds"
+    step eco_metal_timing_without_fill_fails_on_bad_input make --no-print-directory fill-bounds-selftest \
+        FILL_BOUNDS_DB="$build/eco_metal/final/sarez_scc.odb" FILL_BOUNDS_DIR="$build/eco_metal/fill_bounds"
+    signoff_command signoff_eco_metal signoff/sarez_scc_eco_metal.toml
 fi
 
 echo

@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_bind.py : bind the ECO patch's gates to spare cells
+# ============================================================================
+"""Read a patch of eco_patch.py, mapped to the spare types, and the base database's connectivity, and
+bind every new gate to a free spare of its master, and every new register to a spare flop on its
+clock gate, nearest its drivers and loads. Writes the bound patch for flow/eco_metal.tcl and the
+binding as a report."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+SPARE_PREFIX = "spare_"
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+ROUNDS = 4
+
+
+def tcl_words(text):
+    words = []
+    depth = 0
+    current = ""
+    for char in text:
+        if char == "{":
+            if depth:
+                current += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                current += char
+        elif char.isspace() and not depth:
+            if current:
+                words.append(current)
+            current = ""
+        else:
+            current += char
+    if current:
+        words.append(current)
+    return words
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+# ---- base database ----------------------------------------------------------------------------------
+class Base:
+    def __init__(self, path):
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.pins = defaultdict(dict)
+        self.ports = {}
+        cell = None
+        for line in open(path):
+            field = line.rstrip("\n").split("\t")
+            if field[0] == "port":
+                self.ports[field[3]] = field[1]
+            elif field[0] == "cell":
+                cell = plain(field[1])
+                self.cells[cell] = {"master": field[2], "x": float(field[3]), "y": float(field[4]), "odb": field[1]}
+            elif field[0] == "pin":
+                self.pins[cell][field[1]] = field[3]
+                if field[2] == "output":
+                    self.driver[field[3]] = (cell, field[1])
+                else:
+                    self.loads[field[3]].append((cell, field[1]))
+
+    def place(self, name):
+        cell = self.cells[name]
+        return cell["x"], cell["y"]
+
+    def clock_source(self, name):
+        """The clock gate or port behind a cell's CLK pin, through the tree's buffers and inverters."""
+        net = self.pins[name].get("CLK")
+        for _ in range(64):
+            if net is None:
+                return "none"
+            if net in self.ports and net not in self.driver:
+                return "port " + self.ports[net]
+            source = self.driver.get(net)
+            if source is None:
+                return "none"
+            master = self.cells[source[0]]["master"]
+            if re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                net = self.pins[source[0]].get("A")
+                continue
+            return "gate " + source[0]
+        return "none"
+
+
+# ---- patch ------------------------------------------------------------------------------------------
+def read_patch(path):
+    cells = []
+    registers = []
+    connects = []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = tcl_words(line)
+        if words[0] == "cell":
+            pins = tcl_words(words[3])
+            connections = {pin: tcl_words(ref) for pin, ref in zip(pins[0::2], pins[1::2])}
+            cells.append({"name": words[1], "master": words[2], "pins": connections})
+        elif words[0] == "register":
+            registers.append({"name": plain(words[1]), "master": words[2], "origin": tcl_words(words[3]),
+                              "x": float(words[4]), "y": float(words[5])})
+        elif words[0] == "connect":
+            connects.append({"sink": plain(words[1]), "pin": words[2], "ref": tcl_words(words[3]),
+                             "x": float(words[4]), "y": float(words[5])})
+    return cells, registers, connects
+
+
+def mean(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def assign(items, spares, places, spare_place):
+    """Items to spares of one master: nearest pairs first, then pairwise swaps while they shorten the sum."""
+    pairs = sorted((distance(places[item], spare_place[spare]), item, spare) for item in items for spare in spares)
+    bound = {}
+    used = set()
+    for d, item, spare in pairs:
+        if item in bound or spare in used:
+            continue
+        bound[item] = spare
+        used.add(spare)
+    improved = True
+    while improved:
+        improved = False
+        keys = sorted(bound)
+        for i, a in enumerate(keys):
+            for b in keys[i + 1:]:
+                now = distance(places[a], spare_place[bound[a]]) + distance(places[b], spare_place[bound[b]])
+                swapped = distance(places[a], spare_place[bound[b]]) + distance(places[b], spare_place[bound[a]])
+                if swapped < now - 1e-6:
+                    bound[a], bound[b] = bound[b], bound[a]
+                    improved = True
+    return bound
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--connectivity", required=True)
+    parser.add_argument("--out", required=True, help="bound patch for flow/eco_metal.tcl")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    base = Base(args.connectivity)
+    cells, registers, connects = read_patch(args.patch)
+
+    spares = defaultdict(list)
+    for name, cell in base.cells.items():
+        if name.startswith(SPARE_PREFIX):
+            spares[cell["master"]].append(name)
+    spare_place = {name: base.place(name) for names in spares.values() for name in names}
+
+    # ---- registers: spare flops on the same clock gate ----
+    report = []
+    register_bound = {}
+    used = set()
+    for register in registers:
+        origin = register["origin"]
+        wanted = plain(" ".join(origin))
+        candidates = [s for s in spares.get(register["master"], [])
+                      if s not in used and base.clock_source(s) == wanted]
+        if not candidates:
+            sys.exit(f"eco_bind: no free {register['master']} spare on {wanted} for {register['name']}")
+        place = (register["x"], register["y"])
+        best = min(candidates, key=lambda s: distance(place, spare_place[s]))
+        register_bound[register["name"]] = best
+        used.add(best)
+        report.append(f"register {register['name']} -> {best} ({register['master']}, {wanted}), "
+                      f"{distance(place, spare_place[best]):.1f} um from its cone's mean place")
+
+    # ---- logic: places from drivers and loads, then spares by master ----
+    driver_of = {}
+    loads_of = defaultdict(list)
+    for cell in cells:
+        for pin, ref in cell["pins"].items():
+            key = (ref[0], ref[1]) if ref[0] != "register" else ("register", plain(ref[1]))
+            if pin in OUTPUT_PINS:
+                driver_of[key] = cell["name"]
+            else:
+                loads_of[key].append(cell["name"])
+    sink_places = defaultdict(list)
+    for connect in connects:
+        ref = connect["ref"]
+        key = (ref[0], ref[1]) if ref[0] != "register" else ("register", plain(ref[1]))
+        if connect["sink"] in register_bound:
+            sink_places[key].append(spare_place[register_bound[connect["sink"]]])
+        else:
+            sink_places[key].append(base.place(connect["sink"]))
+
+    def anchor(ref):
+        if ref[0] == "net" and not ref[1].startswith("eco_net_"):
+            source = base.driver.get(ref[1])
+            return [base.place(source[0])] if source else []
+        if ref[0] == "register":
+            name = plain(ref[1])
+            return [spare_place[register_bound[name]]] if name in register_bound else [base.place(name)]
+        return []
+
+    by_name = {cell["name"]: cell for cell in cells}
+    places = {}
+    for cell in cells:
+        points = []
+        for pin, ref in cell["pins"].items():
+            points += anchor(ref)
+            if pin in OUTPUT_PINS:
+                points += sink_places.get((ref[0], ref[1]), [])
+        places[cell["name"]] = mean(points) if points else None
+    fallback = mean([p for p in places.values() if p]) if any(places.values()) else (0.0, 0.0)
+    for name in places:
+        if places[name] is None:
+            places[name] = fallback
+
+    def neighbours(cell, positions):
+        points = []
+        for pin, ref in cell["pins"].items():
+            points += anchor(ref)
+            key = (ref[0], ref[1])
+            if pin in OUTPUT_PINS:
+                points += sink_places.get(key, [])
+                points += [positions[n] for n in loads_of.get(key, [])]
+            elif key in driver_of:
+                points.append(positions[driver_of[key]])
+        return points
+
+    for _ in range(ROUNDS):
+        places = {cell["name"]: mean(neighbours(cell, places) or [places[cell["name"]]]) for cell in cells}
+
+    bound = {}
+    for round_index in range(3):
+        by_master = defaultdict(list)
+        for cell in cells:
+            by_master[cell["master"]].append(cell["name"])
+        bound = {}
+        for master, names in sorted(by_master.items()):
+            free = [s for s in spares.get(master, []) if s not in used]
+            if len(free) < len(names):
+                sys.exit(f"eco_bind: {len(names)} {master} needed, {len(free)} spares free")
+            bound.update(assign(names, free, places, spare_place))
+        # Neighbours at their spares' places from the second round on.
+        placed = {name: spare_place[bound[name]] for name in bound}
+        places = {cell["name"]: mean(neighbours(cell, placed) or [placed[cell["name"]]]) for cell in cells}
+
+    # ---- write ----
+    def ref_text(ref):
+        if ref[0] == "register":
+            name = plain(ref[1])
+            target = register_bound.get(name, name)
+            return f"{{register {{{escape(target)}}} {ref[2]}}}"
+        if ref[0] == "net" and not ref[1].startswith("eco_net_"):
+            return f"{{net {{{ref[1]}}}}}"
+        return "{" + " ".join(ref) + "}"
+
+    with open(args.out, "w") as out:
+        out.write("# eco_bind.py: generated, do not edit\n")
+        for register in registers:
+            spare = register_bound[register["name"]]
+            out.write(f"register {{{escape(register['name'])}}} {{{escape(spare)}}} {register['master']}\n")
+        for cell in cells:
+            pins = " ".join(f"{pin} {ref_text(ref)}" for pin, ref in sorted(cell["pins"].items()))
+            out.write(f"cell {cell['name']} {{{escape(bound[cell['name']])}}} {cell['master']} {{{pins}}}\n")
+        for connect in connects:
+            sink = register_bound.get(connect["sink"], connect["sink"])
+            out.write(f"connect {{{escape(sink)}}} {connect['pin']} {ref_text(connect['ref'])}\n")
+
+    lengths = [distance(places[name], spare_place[spare]) for name, spare in bound.items()]
+    totals = defaultdict(lambda: [0, 0])
+    for cell in cells:
+        totals[cell["master"]][0] += 1
+    for master, names in spares.items():
+        totals[master][1] = len(names)
+    lines = [f"gates bound           {len(bound)}",
+             f"registers bound       {len(register_bound)}",
+             f"pins reconnected      {len(connects)}",
+             f"distance to the mean place of drivers and loads: mean {sum(lengths) / max(1, len(lengths)):.1f} um, "
+             f"largest {max(lengths, default=0.0):.1f} um",
+             "by master (used of spares):"]
+    for master, (need, have) in sorted(totals.items()):
+        if need or master in spares:
+            lines.append(f"  {master:<22} {need:4d} of {have:4d}")
+    lines += report
+    for cell in cells:
+        spare = bound[cell["name"]]
+        x, y = spare_place[spare]
+        px, py = places[cell["name"]]
+        lines.append(f"  gate {cell['name']:<14} {cell['master']:<16} -> {spare:<30} at ({x:8.2f} {y:8.2f}), "
+                     f"{distance((px, py), (x, y)):6.1f} um from ({px:8.2f} {py:8.2f})")
+    open(args.report, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines[:6 + len(totals)]))
+
+
+if __name__ == "__main__":
+    main()

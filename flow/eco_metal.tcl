@@ -1,0 +1,332 @@
+# ============================================================================
+# eco_metal.tcl : metal-only ECO on the base's spare cells
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] fill.tcl]
+set out $BUILD/eco_metal/route
+file mkdir $out
+set_thread_count $THREADS
+
+read_db $::env(ECO_BASE_DB)
+load_libs {slow fast}
+apply_rc
+read_signoff_sdc {clock_tree_built 1}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
+foreach {layer adjustment} $GRT_ADJUSTMENTS { set_global_routing_layer_adjustment $layer $adjustment }
+set block [ord::get_db_block]
+
+# ---- base state --------------------------------------------------------------------------------------------
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc antenna_nets {report} {
+  set nets {}
+  set fh [open $report]
+  foreach line [split [read $fh] \n] { if {[regexp {^Net:\s+(\S+)} $line -> net]} { lappend nets $net } }
+  close $fh
+  return $nets
+}
+check_antennas -report_file $out/antennas_base.rpt
+set base_antenna_nets [antenna_nets $out/antennas_base.rpt]
+say "antenna violations of the base: [llength $base_antenna_nets] nets, left to the base"
+
+# Fill cells stay, since no cell moves. The metal fill is taken out for routing and put back where routes changed.
+set base_fill [fill_shapes $block]
+set base_wire_states [wire_states $block]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE_DB)
+set base_block [[$base_db getChip] getBlock]
+remove_metal_fill
+set before [net_terminals]
+global_route -start_incremental
+
+# ---- the bound patch ---------------------------------------------------------------------------------------
+set bound_cells {}
+set bound_registers {}
+set patch_connects {}
+set fh [open $::env(ECO_BOUND)]
+foreach line [split [read $fh] \n] {
+  switch -- [lindex $line 0] {
+    cell     { lappend bound_cells [lrange $line 1 end] }
+    register { lappend bound_registers [lrange $line 1 end] }
+    connect  { lappend patch_connects [lrange $line 1 end] }
+  }
+}
+close $fh
+say "bound patch: [llength $bound_cells] gates, [llength $bound_registers] registers, [llength $patch_connects] pins"
+
+proc new_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
+  return $net
+}
+
+proc centre {inst} {
+  lassign [inst_box $inst] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# ---- tie nets ----------------------------------------------------------------------------------------------
+# Constant inputs go to the nearest tie net, of either level where the pin is dead, with room under the kit's
+# fanout limit. Every register's own reset tie and the spare groups' ties are candidates.
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tielo sg13g2_tiehi}} continue
+  set pin [$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+  if {[$pin getNet] eq "NULL"} continue
+  lappend ties [list $inst [expr {$master eq "sg13g2_tiehi"}] [$pin getNet] {*}[centre $inst]]
+}
+proc load_count {net} {
+  set count 0
+  foreach it [$net getITerms] { if {[$it isInputSignal]} { incr count } }
+  return $count
+}
+proc tie_net {level x y} {
+  set best {}
+  foreach tie $::ties {
+    lassign $tie inst high net tx ty
+    if {$level ne "any" && $high != $level} continue
+    if {[load_count $net] >= $::CTS_LEAF_LIMIT} continue
+    set d [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $net] }
+  }
+  if {$best eq ""} { error "no tie net of level $level with room near ($x $y)" }
+  return [lindex $best 1]
+}
+
+# A spare taken for the patch: dont-touch off and its tied inputs free.
+proc take_spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "spare $name not found" }
+  if {![string match spare_* [$inst getName]]} { error "$name is not a spare" }
+  $inst setDoNotTouch 0
+  foreach it [$inst getITerms] {
+    if {![$it isInputSignal] || [$it getNet] eq "NULL"} continue
+    set master [[[$it getNet] getFirstOutput] getInst]
+    if {[[$master getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} { $it disconnect }
+  }
+  return $inst
+}
+
+set registers [dict create]
+foreach item $bound_registers {
+  lassign $item rtl_name spare master
+  set inst [take_spare $spare]
+  if {[[$inst getMaster] getName] ne $master} { error "$spare is no $master" }
+  dict set registers $rtl_name $inst
+  say "register $rtl_name on spare [$inst getName]"
+}
+
+proc patch_net {ref x y} {
+  lassign $ref kind name pin
+  switch -- $kind {
+    net {
+      if {[string match eco_net_* $name]} { return [new_net $name] }
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} { error "base net $name not found" }
+      return $net
+    }
+    tie { return [tie_net $name $x $y] }
+    register {
+      set it [[[ord::get_db_block] findInst $name] findITerm $pin]
+      if {[$it getNet] eq "NULL"} { $it connect [new_net "[string map {\\ {}} $name]_$pin"] }
+      return [$it getNet]
+    }
+  }
+  error "unknown reference $ref"
+}
+
+# ---- gates on spares ---------------------------------------------------------------------------------------
+set bound {}
+foreach item $bound_cells {
+  lassign $item patch_name spare master connections
+  set inst [take_spare $spare]
+  if {[[$inst getMaster] getName] ne $master} { error "$spare is no $master" }
+  lappend bound $inst
+  lassign [centre $inst] x y
+  foreach {pin ref} $connections {
+    set it [$inst findITerm $pin]
+    if {[$it getNet] ne "NULL"} { $it disconnect }
+    $it connect [patch_net $ref $x $y]
+  }
+}
+
+# ---- changed pins ------------------------------------------------------------------------------------------
+set released {}
+foreach item $patch_connects {
+  lassign $item name pin ref
+  set inst [$block findInst $name]
+  set it [$inst findITerm $pin]
+  if {[$it getNet] ne "NULL"} {
+    lappend released [[$it getNet] getName]
+    $it disconnect
+  }
+  lassign [centre $inst] x y
+  $it connect [patch_net $ref $x $y]
+}
+
+# ---- dead logic becomes spare ------------------------------------------------------------------------------
+# A gate whose outputs no longer reach a load keeps its place. Its inputs go to tie nets and its output net,
+# with any diode on it, is taken away. Registers, macros and clock cells stay as they are.
+proc is_load {it} {
+  return [expr {[$it isInputSignal] && [[[$it getInst] getMaster] getName] ne $::ANTENNA_DIODE}]
+}
+set dead [dict create]
+set dead_names {}
+set freed_diodes 0
+set queue $released
+while {[llength $queue]} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact [lmap it [$net getITerms] {is_load $it}] 1] >= 0} continue
+  set driver ""
+  foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver [$it getInst] } }
+  if {$driver eq ""} continue
+  set master [$driver getMaster]
+  if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} continue
+  if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+  set live 0
+  foreach it [$driver getITerms] {
+    if {[$it isOutputSignal] && [$it getNet] ne "NULL" && [$it getNet] ne $net} { set live 1 }
+  }
+  if {$live} continue
+  lassign [centre $driver] x y
+  foreach it [$driver getITerms] {
+    if {![$it isInputSignal] || [$it getNet] eq "NULL"} continue
+    lappend queue [[$it getNet] getName]
+    $it disconnect
+    $it connect [tie_net any $x $y]
+  }
+  foreach it [$net getITerms] {
+    if {[[[$it getInst] getMaster] getName] eq $ANTENNA_DIODE} { incr freed_diodes }
+    $it disconnect
+  }
+  odb::dbNet_destroy $net
+  dict incr dead [$master getName]
+  lappend dead_names [$driver getName]
+}
+say "gates left dead, now spares: [llength $dead_names] {$dead}, diodes freed $freed_diodes"
+
+# ---- nothing added, moved or resized -------------------------------------------------------------------------
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} { lappend changed "added $name"; continue }
+  lassign [dict get $base_cells $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} { lappend changed "resized $name" }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend changed "moved $name" }
+}
+if {[llength [$block getInsts]] != [dict size $base_cells]} { lappend changed "cells removed" }
+if {[llength $changed]} { error "the metal-only ECO changed cells: [lrange $changed 0 9]" }
+
+# ---- route the touched nets again ----------------------------------------------------------------------------
+set touched {}
+dict for {name terms} [net_terminals] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend touched $name
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in $touched} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend touched [$net getName]
+}
+say "nets touched by the patch, with the wide-wire nets: [llength $touched]"
+global_route -end_incremental -allow_congestion
+
+set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
+detailed_route {*}$route_args
+
+# ---- antennas: spare diodes --------------------------------------------------------------------------------
+# A free spare diode nearest the gate over the ratio joins its net, and the net is routed again.
+proc free_diodes {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::ANTENNA_DIODE || ![string match spare_* [$inst getName]]} continue
+    if {[[$inst findITerm A] getNet] eq "NULL"} { lappend found $inst }
+  }
+  return $found
+}
+proc own_antenna_report {report own} {
+  set keep 0
+  set count 0
+  set fh [open $report]
+  set lines {}
+  foreach line [split [read $fh] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set keep [expr {$net ni $::base_antenna_nets || $net in $::touched}]
+      incr count $keep
+    }
+    if {$keep} { lappend lines $line }
+  }
+  close $fh
+  set fh [open $own w]
+  puts $fh [join $lines \n]
+  close $fh
+  return $count
+}
+set diodes {}
+for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
+  if {![check_antennas -report_file $out/antennas_$round.rpt]} break
+  if {![own_antenna_report $out/antennas_$round.rpt $out/antennas_own_$round.rpt]} break
+  global_route -start_incremental
+  set nets {}
+  dict for {pin net} [antenna_violations $out/antennas_own_$round.rpt] {
+    set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    lassign [centre $gate] x y
+    set best {}
+    foreach diode [free_diodes] {
+      lassign [centre $diode] dx dy
+      set d [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $diode] }
+    }
+    if {$best eq ""} { error "no free spare diode for $pin" }
+    lassign $best d diode
+    $diode setDoNotTouch 0
+    [$diode findITerm A] connect [$block findNet $net]
+    lappend diodes [$diode getName]
+    lappend nets $net
+    say "antenna: $pin on $net takes [$diode getName], [format %.1f $d] um away"
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [[$block findNet $net] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend touched $net
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $out/antennas.rpt]
+set own_antennas [own_antenna_report $out/antennas.rpt $out/antennas_own.rpt]
+set markers [detailed_route_num_drvs]
+say "spare diodes [llength $diodes], antenna violations left $antennas ($own_antennas not the base's), router markers $markers"
+set touched [lsort -unique $touched]
+
+set open {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open [$net getName] }
+}
+if {[llength $open]} { error "[llength $open] nets left unrouted: [lrange $open 0 9]" }
+
+# ---- outputs --------------------------------------------------------------------------------------------------
+refill_around $base_fill [changed_route_boxes $block $base_block $base_wire_states]
+write_db $out/$DESIGN.odb
+set fh [open $out/patch_cells.txt w]
+puts $fh "added"
+puts $fh "bound   [join [concat [lmap inst $bound {$inst getName}] [lmap inst [dict values $registers] {$inst getName}]]]"
+puts $fh "dead    [join $dead_names]"
+puts $fh "diodes  [join $diodes]"
+puts $fh "touched [join $touched]"
+puts $fh "endpoints [join [lsort -unique [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]]]"
+close $fh
+set fh [open $out/markers.txt w]
+puts $fh $markers
+close $fh
