@@ -30,6 +30,13 @@ scan: place
 	@$(STAGE) $(BUILD)/scan "$(PLACE_DB) flow/scan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
 	  $(OR) flow/scan.tcl
 
+# The pixel reset's designed buffer tree in place of the placement repair's buffering.
+.PHONY: reset-tree
+reset-tree: place
+	@$(STAGE) $(BUILD)/reset_tree "$(PLACE_DB) flow/reset_tree.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
+	  $(OR) flow/reset_tree.tcl
+	@cat $(BUILD)/reset_tree/reset_tree.txt
+
 cts: scan
 	@$(STAGE) $(BUILD)/cts "$(SCAN_DB) flow/cts.tcl flow/cts_gates.tcl flow/clock_plan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
 	  sh -c '$(OR) flow/cts.tcl && $(OR) flow/cts_gates.tcl'

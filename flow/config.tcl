@@ -74,6 +74,20 @@ set PLACE_REPAIR_TIMING 1         ;# setup repair after placement (sizing, buffe
 set PLACE_TNS_END_PERCENT 100
 set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# ---- reset tree ---------------------------------------------------------------------------------
+# Designed buffer tree of the pixel reset below its synchronizer (specification, Reset distribution).
+set RESET_TREE_SOURCE   {u_pix_reset.release_stage[1]$_DFF_PN0_/Q}
+set RESET_TREE_SINK_PIN RESET_B
+set RESET_TREE_PREFIX   reset_tree
+set RESET_TREE_CELLS    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
+set RESET_TREE_FANOUT   8         ;# loads of every tree node, the kit's fanout limit
+set RESET_TREE_SPACING  800.0     ;# um at most between a tree driver and a load, repeaters beyond
+set RESET_TREE_MAX_SLEW 0.50      ;# ns at the slow corner, the specification's bound
+# Sizes are chosen on placement estimates, which routing detours and later repairs can exceed, so the
+# tree is sized to 70% of the bound and the stage fails only above the bound itself.
+set RESET_TREE_TARGET_SLEW 0.35   ;# ns at the slow corner
+set RESET_TREE_SIZING_ROUNDS 8
+
 # ---- timing -------------------------------------------------------------------------------------
 set FLOW_MODE           func      ;# the SDC that the flow optimises against (see doc/constraints.rst)
 set FLOW_SCAN_EN_FREE   1         ;# leave scan_en free in the flow (shift paths get timed and repaired)
