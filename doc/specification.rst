@@ -87,6 +87,69 @@ both clocks running. This covers the two-flop synchronizers of both domains
 must be asserted together for at least that time, so that the FIFO pointers
 are cleared.
 
+2.2.1 Reset distribution
+------------------------
+
+The pixel reset leaves its synchronizer at ``u_pix_reset.release_stage[1]``,
+passes the test-mode select (two NAND gates) and reaches the 139 ``RESET_B``
+pins of the pixel domain's ``sg13g2_sdfrbpq_1`` registers, and one logic
+input, through a designed buffer tree. Assertion is asynchronous. Release is
+timed against ``pix_clk`` as recovery and removal at every pin, and both must
+be met at the slow, typical and fast corners.
+
+The recovery time of the register grows with the transition at ``RESET_B``
+and its removal time falls. The kit's Liberty values are given in the
+following table, in ns, for a clock transition of 0.019 ns, where recovery is
+largest.
+
+==================  =============  =============  ============  ============
+RESET_B transition  Recovery slow  Recovery fast  Removal slow  Removal fast
+==================  =============  =============  ============  ============
+0.019               0.201          0.078          -0.166        -0.066
+0.516               0.399          0.212          -0.357        -0.177
+1.263               0.629          0.513          -0.528        -0.263
+2.507               1.278          1.103          -0.730        -0.380
+==================  =============  =============  ============  ============
+
+Up to 0.516 ns the recovery time at the slow corner rises by 0.4 ns for each
+ns of transition, and ``sg13g2_sdfrbpq_2`` has the same values. Beyond that
+point the two sizes part, and above 1.263 ns the slope grows to 0.52 ns per
+ns for the small register and 0.68 ns per ns for the large one, which needs
+1.51 ns at the tables' end. The transition at every pin of the distribution
+is therefore bounded to 0.50 ns at the slow corner. This holds the recovery
+time to 0.40 ns, 0.20 ns more than a sharp edge needs and 3% of the
+6.734 ns period, and a register's size then changes no reset check. Removal
+needs no bound of its own, because its requirement is largest for a sharp
+edge and never exceeds 0.04 ns in the tables at any corner, which the tree's
+own delay covers.
+
+The bound also keeps the distribution off the block's worst recovery path.
+In the sign-off of run 19 the worst recovery slack at the slow corner was
+1.85 ns, on the ``pix_rst_n`` port path into the synchronizer itself. The
+distribution, then the placement repair's buffering with transitions up to
+0.89 ns at placement, had 2.58 ns of recovery slack at the slow corner and
+0.22 ns of removal slack at the fast corner.
+
+The tree is sized on placement estimates to 0.35 ns at the slow corner, 70%
+of the bound, to leave room for routing. A driver and its load are never
+more than 800 um apart, and every node drives at most 8 loads, the kit's
+fanout limit. The tree's buffers and nets are named ``reset_tree_`` and
+marked dont-touch, so that the later repairs keep them. The tree that the
+``reset-tree`` stage builds on run 19's placement is given in the following
+table.
+
+=====  ===========================  =======  ===========================================
+Level  Node                         Buffers  Cells
+=====  ===========================  =======  ===========================================
+1      root, beside the select      1        sg13g2_buf_8
+2      branch (west, middle, east)  3        sg13g2_buf_8 (2), sg13g2_buf_4 (1)
+3      leaf, at most 8 pins         18       sg13g2_buf_2 (9), sg13g2_buf_4 (4),
+                                             sg13g2_buf_8 (5)
+=====  ===========================  =======  ===========================================
+
+Two ``sg13g2_buf_4`` repeaters carry the east branch 1.6 mm from the root, so
+a pin lies 3 to 5 buffers below the select.
+
 2.3 Pixel reset and the tables
 ------------------------------
 
