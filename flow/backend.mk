@@ -2,6 +2,7 @@
 # backend.mk : scan, clock tree, routing, GDS and hand-off views
 # ============================================================================
 
+RESET_TREE_DB  := $(BUILD)/reset_tree/$(DESIGN).odb
 SPARES_DB      := $(BUILD)/spares/$(DESIGN).odb
 SCAN_DB        := $(BUILD)/scan/$(DESIGN).odb
 CTS_DB         := $(BUILD)/cts/$(DESIGN).odb
@@ -28,8 +29,8 @@ FILL_FILES     := flow/fill.tcl flow/metal_fill.json
 
 # ---- stages ---------------------------------------------------------------------------------------
 # Spare cell groups beside the grading tiles' sum stages and on a sparse grid, on free sites.
-spares: place
-	@$(STAGE) $(BUILD)/spares "$(PLACE_DB) flow/spares.tcl flow/spare_plan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
+spares: reset-tree
+	@$(STAGE) $(BUILD)/spares "$(RESET_TREE_DB) flow/spares.tcl flow/spare_plan.tcl $(STAGE_LIBS)" "threads=$(THREADS)" -- \
 	  $(OR) flow/spares.tcl
 	@tail -n 12 $(BUILD)/spares/groups.txt
 
@@ -100,7 +101,7 @@ backend: final
 
 backend-summary:
 	@{ printf "%-12s %8s %10s %8s %9s %8s %7s %9s %6s\n" stage wns_ns tns_ns hold_ns overflow drc cells area_um2 util; \
-	   cat $(foreach s,spares scan cts cts_repair grt route clock_balance route_repair route_eco final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
+	   cat $(foreach s,reset_tree spares scan cts cts_repair grt route clock_balance route_repair route_eco final,$(wildcard $(BUILD)/$(s)/record.txt)); } \
 	  | tee $(BUILD)/backend_summary.txt
 
 # ---- checks outside the sign-off command ---------------------------------------------------------------
@@ -210,7 +211,7 @@ signoff:
 	scripts/signoff.sh
 
 clean-backend:
-	rm -rf $(BUILD)/spares $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/clock_balance $(BUILD)/route_repair $(BUILD)/route_eco $(BUILD)/final \
+	rm -rf $(BUILD)/reset_tree $(BUILD)/spares $(BUILD)/scan $(BUILD)/cts $(BUILD)/cts_repair $(BUILD)/grt $(BUILD)/route $(BUILD)/clock_balance $(BUILD)/route_repair $(BUILD)/route_eco $(BUILD)/final \
 	       $(BUILD)/clock_check $(BUILD)/clock_check_selftest $(BUILD)/scan_sim $(BUILD)/scan_sim_selftest $(BUILD)/views \
 	       $(BUILD)/layout_check $(BUILD)/signoff_steps $(BUILD)/views_damaged \
 	       $(BUILD)/abstract_trial

@@ -347,6 +347,7 @@ proc strengthen_nets {names prefix} {
   foreach name $names {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} { say "left alone: $name (clock tree)"; continue }
+    if {[$net isDoNotTouch]} { say "left alone: $name (dont-touch: reset tree or spare)"; continue }
     set driver ""
     foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
     if {$driver eq ""} { say "left alone: $name (driven by a port)"; continue }

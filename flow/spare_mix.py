@@ -140,6 +140,13 @@ def main():
     if loose:
         sys.exit(f"spare_mix: {len(loose)} patch cells reach no sink, first {loose[0]}")
 
+    # Base nets that each tile's cones read: where the sum-stage logic gets its operands.
+    reads = {tile: set() for tile in TILES}
+    for name, tile in tile_of_cell.items():
+        for pin, ref in cells[name][1].items():
+            if pin not in OUTPUT_PINS and ref[0] == "net" and not ref[1].startswith("eco_net_"):
+                reads[tile].add(ref[1])
+
     need = {tile: defaultdict(int) for tile in TILES}
     for name, tile in tile_of_cell.items():
         need[tile][cells[name][0]] += 1
@@ -178,6 +185,15 @@ def main():
             out.write(f"  {tile:<16} {{{items}}} \\\n")
         out.write("]\n")
         out.write(f"set SPARE_PATCH_STAGES {{{' '.join(str(n) for n in sorted(numbers))}}}\n")
+        out.write("# Base nets that the cones read, by tile\n")
+        out.write("set SPARE_PATCH_READS [dict create \\\n")
+        for tile in TILES:
+            names = sorted(reads[tile])
+            out.write(f"  {tile} {{\n")
+            for k in range(0, len(names), 4):
+                out.write("    " + " ".join("{" + n + "}" for n in names[k:k + 4]) + "\n")
+            out.write("  } \\\n")
+        out.write("]\n")
     total = sum(sum(counts.values()) for counts in need.values())
     print(f"spare_mix: {total} cells of the patch, stages {sorted(numbers)}")
     for tile in TILES:

@@ -7,7 +7,7 @@ set out $BUILD/spares
 file mkdir $out
 set_thread_count $THREADS
 
-load_db place {slow fast}
+load_db reset_tree {slow fast}
 read_flow_sdc
 apply_rc
 
@@ -59,27 +59,10 @@ foreach blockage [$block getBlockages] {
 }
 set tiles [dict create]
 foreach macro [macro_insts] { dict lappend tiles [lindex [curve_of $macro] 0] [inst_box $macro] }
-set channels {}
+set channels [dict create]
 foreach tile $CTS_TIGHT_TILES {
   lassign [lsort -real -index 1 [dict get $tiles $tile]] lower upper
-  lappend channels [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
-  take {*}[lindex $channels end]
-}
-
-array set free {}
-for {set i 0} {$i < [llength $rows]} {incr i} {
-  lassign [lindex $rows $i] ry orient rx0 rx1
-  set intervals {}
-  set x $rx0
-  set spans [expr {[info exists taken($i)] ? [lsort -real -index 0 $taken($i)] : {}}]
-  foreach span $spans {
-    lassign $span a b
-    if {$a > $x + 1e-6} { lappend intervals [list $x [expr {min($a, $rx1)}]] }
-    set x [expr {max($x, $b)}]
-    if {$x >= $rx1} break
-  }
-  if {$x < $rx1 - 1e-6} { lappend intervals [list $x $rx1] }
-  set free($i) $intervals
+  dict set channels $tile [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
 }
 
 # The free site nearest a point that takes a cell of the given width: {distance row x}, or {}.
@@ -105,6 +88,10 @@ proc nearest_site {tx ty width radius} {
   return $best
 }
 
+proc occupy_box {x0 y0 x1 y1} {
+  foreach i [rows_under $y0 $y1] { occupy $i $x0 [expr {$x1 - $x0}] }
+}
+
 proc occupy {i x width} {
   set kept {}
   foreach interval $::free($i) {
@@ -123,21 +110,62 @@ proc master_of {name} {
   return $master
 }
 
+proc signal_inputs {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
+  }
+  return $pins
+}
+
 # A group: {name target_x target_y cells}, each cell {master role clock_net}.
 set groups {}
 
+proc mean_place {points} {
+  set n [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / $n}] \
+               [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / $n}]]
+}
+
+# The sum stage's logic lies between the base nets that the change reads and the sum registers, which
+# may stand on either side of an SRAM: the groups of a tile are centred on the median place of those
+# nets' drivers and of the registers, which lies among the more numerous operands.
 proc sum_stage_centre {tile} {
-  set xs {}
-  set ys {}
+  set points {}
+  set found 0
+  set reads [dict get $::SPARE_PATCH_READS $tile]
+  foreach name $reads {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach it [$net getITerms] {
+      if {![$it isOutputSignal]} continue
+      lassign [inst_box [$it getInst]] x0 y0 x1 y1
+      lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      incr found
+    }
+  }
+  if {$found < [llength $reads] / 2} { error "$tile: only $found of the [llength $reads] nets that the change reads found" }
   foreach inst [$::block getInsts] {
     if {![string match "u_${tile}.value*" [string map {\\ ""} [$inst getName]]]} continue
     if {![[$inst getMaster] isSequential]} continue
     lassign [inst_box $inst] x0 y0 x1 y1
-    lappend xs [expr {($x0 + $x1) / 2}]
-    lappend ys [expr {($y0 + $y1) / 2}]
+    lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   }
-  if {![llength $xs]} { error "no sum-stage registers found in $tile" }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set n [llength $points]
+  return [list [lindex [lsort -real [lmap p $points {lindex $p 0}]] [expr {$n / 2}]] \
+               [lindex [lsort -real [lmap p $points {lindex $p 1}]] [expr {$n / 2}]]]
+}
+
+# A stage gate's spare flops stand among the registers of that gate.
+proc gate_centre {net} {
+  set points {}
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} continue
+    lassign [inst_box [$it getInst]] x0 y0 x1 y1
+    lappend points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  if {![llength $points]} { error "clock net [$net getName] has no sinks" }
+  return [mean_place $points]
 }
 
 proc gate_clock {tile stage} {
@@ -151,7 +179,9 @@ proc gate_clock {tile stage} {
 set pix_clock [[$block findBTerm $CTS_CLOCK_PORT] getNet]
 
 # Beside each grading tile's sum stage: its share of the patch times the factor, in groups of at most
-# SPARE_GROUP_CELLS logic cells, then flops under the patch's clock gates, diodes and delay cells.
+# SPARE_GROUP_CELLS logic cells, each with a wire buffer, diodes and delay cells. Apart from them, each clock
+# gate that the patch touches gets its flops among its own registers.
+set tile_groups [dict create]
 dict for {tile needs} $SPARE_PATCH_CELLS {
   lassign [sum_stage_centre $tile] tx ty
   set logic {}
@@ -160,19 +190,77 @@ dict for {tile needs} $SPARE_PATCH_CELLS {
     for {set k 0} {$k < int(ceil($count * $SPARE_FACTOR))} {incr k} { lappend logic [list $master logic {}] }
   }
   set count [expr {int(ceil(double([llength $logic]) / $SPARE_GROUP_CELLS))}]
-  set flops {}
-  foreach stage $SPARE_PATCH_STAGES {
-    for {set k 0} {$k < $SPARE_FLOPS_PER_GATE} {incr k} { lappend flops [list $SPARE_FLOP flop [gate_clock $tile $stage]] }
-  }
   for {set g 0} {$g < $count} {incr g} {
     set cells {}
     for {set k $g} {$k < [llength $logic]} {incr k $count} { lappend cells [lindex $logic $k] }
-    for {set k $g} {$k < [llength $flops]} {incr k $count} { lappend cells [lindex $flops $k] }
+    for {set k 0} {$k < $SPARE_WIRE_BUFFERS} {incr k} { lappend cells [list $SPARE_WIRE_BUFFER logic {}] }
     for {set k 0} {$k < $SPARE_DIODES} {incr k} { lappend cells [list $SPARE_DIODE diode {}] }
     for {set k 0} {$k < $SPARE_DELAYS} {incr k} { lappend cells [list $SPARE_DELAY_CELL delay {}] }
     lappend groups [list "${tile}_[expr {$g + 1}]" $tx $ty $cells]
+    dict lappend tile_groups $tile [lindex $groups end]
+  }
+  foreach stage $SPARE_PATCH_STAGES {
+    set clock [gate_clock $tile $stage]
+    set cells {}
+    for {set k 0} {$k < $SPARE_FLOPS_PER_GATE} {incr k} { lappend cells [list $SPARE_FLOP flop $clock] }
+    lappend groups [list "${tile}_stage_${stage}" {*}[gate_centre $clock] $cells]
   }
 }
+
+# A grading channel takes its tile's groups only while its density stays within SPARE_CHANNEL_LIMIT.
+proc area_in {box} {
+  lassign $box x0 y0 x1 y1
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    lassign [inst_box $inst] ix0 iy0 ix1 iy1
+    set w [expr {min($ix1, $x1) - max($ix0, $x0)}]
+    set h [expr {min($iy1, $y1) - max($iy0, $y0)}]
+    if {$w > 0 && $h > 0} { set area [expr {$area + $w * $h}] }
+  }
+  return $area
+}
+proc planned_area {groups} {
+  set area 0.0
+  set inputs 0
+  foreach group $groups {
+    foreach cell [lindex $group 3] {
+      set master [master_of [lindex $cell 0]]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr inputs [llength [signal_inputs $master]]
+    }
+  }
+  set tie [master_of sg13g2_tielo]
+  return [expr {$area + ceil($inputs / double($::SPARE_TIE_LOADS)) * [um [$tie getWidth]] * [um [$tie getHeight]]}]
+}
+set excluded {}
+dict for {tile box} $channels {
+  lassign $box x0 y0 x1 y1
+  set rows_area [expr {($x1 - $x0) * floor(($y1 - $y0) / $row_h) * $row_h}]
+  set density [expr {[area_in $box] / $rows_area}]
+  set with [expr {$density + [planned_area [dict get $tile_groups $tile]] / $rows_area}]
+  set admitted [expr {$with <= $SPARE_CHANNEL_LIMIT}]
+  if {!$admitted} { lappend excluded $box }
+  say [format "channel %-16s density %.1f%%, %.1f%% with its spares: %s" $tile [expr {100 * $density}] \
+    [expr {100 * $with}] [expr {$admitted ? "spares may stand in it" : "kept clear of spares"}]]
+}
+
+array set free {}
+for {set i 0} {$i < [llength $rows]} {incr i} {
+  lassign [lindex $rows $i] ry orient rx0 rx1
+  set intervals {}
+  set x $rx0
+  set spans [expr {[info exists taken($i)] ? [lsort -real -index 0 $taken($i)] : {}}]
+  foreach span $spans {
+    lassign $span a b
+    if {$a > $x + 1e-6} { lappend intervals [list $x [expr {min($a, $rx1)}]] }
+    set x [expr {max($x, $b)}]
+    if {$x >= $rx1} break
+  }
+  if {$x < $rx1 - 1e-6} { lappend intervals [list $x $rx1] }
+  set free($i) $intervals
+}
+
 
 # The sparse grid: one group in each grid cell whose centre is not over a macro, its halo or a grading
 # tile's channel.
@@ -186,7 +274,7 @@ for {set c 0} {$c < $columns} {incr c} {
       lassign [inst_box $macro] x0 y0 x1 y1
       if {$gx > $x0 - $MACRO_HALO && $gx < $x1 + $MACRO_HALO && $gy > $y0 - $MACRO_HALO && $gy < $y1 + $MACRO_HALO} { set over 1 }
     }
-    foreach channel $channels {
+    foreach channel [dict values $channels] {
       lassign $channel x0 y0 x1 y1
       if {$gx > $x0 && $gx < $x1 && $gy > $y0 && $gy < $y1} { set over 1 }
     }
@@ -210,19 +298,21 @@ for {set c 0} {$c < $columns} {incr c} {
 # a flop's reset, tied high so that the flop shifts, and its scan pins, which the scan stage stitches.
 # A grid flop's D comes from its hold mux. Outputs stay open. Flops are left free of dont-touch until the
 # final stage, because the scan stage and the tree builder connect their pins.
-proc signal_inputs {master} {
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { lappend pins [$mterm getName] }
-  }
-  return $pins
-}
 
+# The stage gates' flops are placed first, among their registers even in a channel kept clear of the
+# groups, then the channels are closed.
+set groups [concat [lsearch -all -inline -regexp -index 0 $groups {_stage_\d+$}] \
+                   [lsearch -all -inline -not -regexp -index 0 $groups {_stage_\d+$}]]
+set stage_groups [llength [lsearch -all -regexp -index 0 $groups {_stage_\d+$}]]
 set spare_insts {}
 set hold_flops {}
 set report {}
 set fh [open $out/spares.txt w]
+set placed_groups 0
 foreach group $groups {
+  if {[incr placed_groups] == $stage_groups + 1} {
+    foreach box $excluded { occupy_box {*}$box }
+  }
   lassign $group name tx ty cells
   set insts {}
   set low_pins {}
@@ -299,6 +389,7 @@ foreach group $groups {
     puts $fh [format "%-36s %-22s %-9s %-28s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] $role $name $x $ry]
   }
   set n [llength $ordered]
+  if {$farthest > $SPARE_RADIUS} { say [format "group %s: farthest cell %.1f um away, beyond the %.0f um searched first" $name $farthest $SPARE_RADIUS] }
   lappend report [format "group %-22s %3d cells for (%7.1f %6.1f): centre %5.1f um away, farthest cell %5.1f um" \
     $name $n $tx $ty [expr {hypot($sum_x / $n - $tx, $sum_y / $n - $ty)}] $farthest]
 }
