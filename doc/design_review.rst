@@ -281,3 +281,208 @@ F10    layout-check holds the ring region's members (the floorplan's cells,     
        buffers that later stages added for the ring units, 109 lie outside,
        up to 854.62 um, and are not members.
 =====  ========================================================================  ========
+
+4. Spare cells and the metal-only ECO
+=====================================
+
+The plan for the spare cells and the metal-only ECO came with four findings
+of its own, restated in the following table in the block's terms.
+
+=====  ==========================================  ========  ===========================================  =============================
+Item   Failing case                                Severity  Fix                                          Covered by
+=====  ==========================================  ========  ===========================================  =============================
+M1     The change's new register is a stage 7+D    high      Two spare flops under the clock gate of      the metal-only ECO binds the
+       register of the luma gain tile. A spare               every stage that the change touches (7+D     register to a spare flop on
+       on the stage 8+D gate holds the previous              and 8+D) in each grading tile; the grid's    the stage 7+D gate
+       line's value when a line's first pixel                flops on the ungated clock, with a spare     (``eco_metal/patch/
+       enters stage 7+D, so that pixel is graded             mux2 each as the hold path.                  binding.txt``); sign-off
+       from a stale value. The tree's sinks are                                                           gatesim runs the ECO bench,
+       frozen, so a spare cannot change leaf.                                                             whose vector frames are 64
+                                                                                                          pixels wide with 8 idle
+                                                                                                          cycles between lines, on the
+                                                                                                          metal-only netlist
+M2     The patched RTL names the new register      medium    The spare keeps its name. Sign-off           ``signoff run
+       after its signal, while the metal-only                equivalence pairs renamed registers, and     signoff/sarez_scc_eco_metal
+       netlist holds it under the spare's name.              the binding report gives the pairing.        .toml``, equivalence
+       Renaming the spare would remove a cell                                                             registers item
+       under the frozen placement.
+M3     The spare groups hold no diodes or delay    medium    Every tile group holds 6 diodes (1.5 times   antenna and fast-corner hold
+       cells. The placement ECO needed 4 diodes,             the placement ECO's 4) and 2 delay cells.    items of the metal-only
+       which the metal-only ECO may not add, and                                                          sign-off
+       over a macro only Metal5 is free.
+M4     The ECO's latency goal is a fixed 23,       low       Both ECO revisions are held to the base's    ``make eco-check`` compares
+       right only because P = 14.                            measured latency.                            the register depth of every
+                                                                                                          video output with the
+                                                                                                          base's; the sign-off goal
+                                                                                                          is the base's bench figure
+=====  ==========================================  ========  ===========================================  =============================
+
+The spare cells of section 10.2 and the metal-only ECO of section 10.3 of the
+specification were reviewed before the base is rebuilt with them. Sections 8
+and 10 of the specification, the spare plan and its generator, the spares
+stage, its settings and the placement ECO were read. The figures come from the
+spares stage run on run 19's placement (its group and cell lists), from run
+19's final database and placement ECO (patch, check report, route log, routed
+database), from the restricted patch that make spare-mix wrote, and from the
+kit's slow Liberty tables. Read-only OpenROAD queries on two threads and Python
+scripts did the counting. Nothing was built, and no binding of the metal-only
+ECO exists to measure.
+
+The binding figures of P1 are an estimate. Each cell of the restricted patch
+starts at the mean place of its connections, as the placement ECO places it,
+and takes the nearest free spare of its type in patch order. A wire from a
+channel to a place beyond its macros runs round the nearer end of the macros,
+and it carries 0.185 fF/um (the flow's placement estimate) and 5 fF a load.
+Delays and slews are read from the tables at 0.3 ns input slew. Path timing was
+not estimated.
+
+The following gave no failing case. The spare-mix patch, cut against the
+floorplan's netlist, and run 19's placement ECO patch, cut against the final
+database, cut the same 145 base nets and read the same 176, so the repair
+buffers of the final database change neither the cones nor the counts. Every
+spare flop's reset is tied high and its D tied low or driven by its mux, so the
+scan stage does not take it for a synchronizer's first stage, and the chains
+are cut to lengths within one flop with the 32 spare flops among them. Binding
+adds no flop, and the placement ECO adds its one flop to the shortest chain.
+The tree is built with the spare flops as sinks under the same limits, and run
+19's leaves under the six touched gates hold 1 to 7 sinks, so two more a gate
+fit within 8. A grid flop's mux drives its D and its Q is already wired into
+the chain, so binding it as a gated register needs only Q to A0, the data to A1
+and the enable to S. Each tie cell drives at most 8 inputs. The tile groups
+hold 78 diodes and the grid 40, against 4 in run 19's placement ECO, and a
+diode counts for every part of its net above the layer that reaches it, so a
+crossing over a macro on Metal5 can take one from the nearest group. The spares
+add 0.49 points of utilization.
+
+The findings are given in the following table.
+
+=====  ============================================  ========  ============================================  =============================
+Item   Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  =============================
+P1     Luma and hue gain spares sit beyond a macro   high      Centre each tile's groups on the mean place   a binding trial of the
+       from their cones. Every one of the 54 base              of its cone's base pins, not on the value     restricted patch on the
+       nets that the luma gain cones read is driven            registers, and let them into a channel where  rebuilt base (net lengths,
+       from its channel, and the tile's groups are             its density allows it. Run 19's final layout  slow slew, worst patch
+       centred on the value registers at (1574.6,              fills 36.5% of the luma gain channel's rows,  endpoint on global-route
+       496.1) above the upper macro. Around the                and the tile's 1,976 um2 of spares add 3.7    estimates)
+       macro's nearer end that is 490 to 664 um of             points (40.2%). The hue gain channel would
+       wire, median 599 um, from drivers that may              stand at 59.0% with all of its 2,248 um2
+       not be resized (nand2_1, nor2_1, sdfrbpq_1              (54.8% plus 4.2 points), within a point of
+       and the like). In grade_hue_gain 35 of 62               the limit, so its groups go beside the
+       such nets come from the channel, at 236 to              channel's east end, where its stage 7+D gate
+       559 um, median 374 um. At the flow's 0.185              already lies, and below the lower macro.
+       fF/um, 600 um is 0.111 pF, which a nor2_1
+       drives in 1.23 ns and a nand2_1 in 0.98 ns
+       at the slow corner (Liberty tables, 0.3 ns
+       input slew). Bound greedily to the nearest
+       free spare of its type from the place that
+       the placement ECO would give it, the
+       restricted patch's wire grows from about
+       30,100 um to 84,800 um, its nets over 300 um
+       from 30 to 105 (64 of them driven by base
+       cells) and its nets over 0.9 ns of slow slew
+       from 17 to 71, three of them over Liberty's
+       2.507 ns. Run 19's placement ECO put 140 of
+       its 234 cells inside the three channels,
+       which the spares stage keeps free.
+P2     The spares hold no strong driver, while the   high      Add sg13g2_buf_8 to each tile's groups at     spare plan with a buf_8 line,
+       change needs them. The restricted mapping               1.5 times the wire buffers of the placement   binding trial of P1, sign-off
+       buffers by fanout on a netlist without                  ECO of the same patch, as the diodes are      slack of the metal-only
+       wires, so the mix asks for buf_2 only (4 in             counted, and write that count into the plan   revision
+       each gain tile, none in grade_rotation). Run            with its source. Let the binder take a dead
+       19's placement ECO went from -0.905 ns to               gate of the change as a spare of its own
+       +0.606 ns on global-route estimates only                type, so that the crossing drivers that stay
+       with 6 wire buffers (5 buf_8, 1 buf_4),                 in place (ten buf_8 wire buffers round the
+       after 12 gates were sized up for long nets              east end of the luma gain channel) drive the
+       and 36 for setup. Its worst patch path at               new crossings.
+       the final stage (value[14] of
+       grade_luma_gain, +0.375 ns) still spends
+       1.326 ns in one xor2_1 on a long wire. On
+       0.116 pF a buf_2 takes 0.47 ns and a buf_8
+       0.28 ns, against 1.25 ns for an a21oi_1. The
+       buffers that the base already has on these
+       crossings die with the change (21 buf_8 and
+       12 buf_4 in run 19's ECO, 16 of the buf_8 in
+       the luma and hue gain channels), and section
+       10.3 keeps dead gates only as spares of
+       later changes.
+P3     The stage 7+D spare flops lie beside the sum  medium    Place the stage 7+D spare flops at the mean   clock check of the rebuilt
+       stage, not among the registers of their                 place of their gate's sinks (for luma gain    base (insertion and skew),
+       gate. The luma gain stage 7+D gate lies at              inside its channel, which P1 shows can take   spare inventory with each
+       (1649.28, 215.46) and all its sinks lie in              them), and keep only the stage 8+D flops      flop's distance to its gate's
+       the channel, in leaves of 1 to 4 sinks. Its             beside the value registers.                   sinks
+       spare flops lie at (1564.32, 453.60) and
+       (1538.40, 514.08), above the upper macro, so
+       the clock wire to them runs about 563 um
+       from the gate round the macro's east end,
+       which section 8 excludes for a channel's
+       registers. A buf_2 leaf takes 0.41 ns on
+       that wire against 0.20 ns on a local one.
+       The bound flop's D cone starts at run 19's
+       fan-in place (1361.98, 207.32), about 480 um
+       round the west end, behind a size-1 spare.
+       The hue gain flops lie 290 um from their
+       gate at (1804.32, 842.94).
+P4     Dead gates cannot all be tied. Run 19's       medium    Leave each dead cone wired at its inputs and  structure and electrical
+       placement ECO left 272 cells dead (91 in the            cut it only at the changed pins, so that no   checks of the metal-only
+       luma gain channel, 74 in the hue gain                   input floats and no tie is needed. The cone   revision, its count of dead
+       channel), with 580 input pins. The                      keeps its loads on the cut nets, as in the    cells and tie loads
+       metal-only ECO must move those inputs to tie            base. Section 10.3 should say so, and list a
+       nets, but the 177 spare tielo cells carry               dead gate as a later spare only once its
+       1,362 inputs and have 54 free loads, all in             inputs are tied.
+       the spare groups. The ties that the bound
+       spares free lie in the groups, beyond the
+       macro from the 91 dead cells of the luma
+       gain channel, and no tie cell may be added.
+       A tie net over 8 loads fails sign-off's
+       fanout limit, and an input left open floats.
+P5     Figures and a target of section 10.2 do not   low       Give 76 um, report each cell placed beyond    spares stage log, ``make
+       hold. The section gives the tile groups'                the search radius in the stage's log, and     spare-inventory``
+       farthest cells within 71 um, but                        add the inventory target or withdraw it from
+       grade_luma_gain_4 reaches 76.4 um, and 5 of             the section.
+       the 13 tile groups place cells beyond 50 um.
+       Two grid groups reach 134.5 um (grid_4_2)
+       and 103.5 um (grid_5_2), beyond the stage's
+       60 um search radius, with no message. The
+       section names ``make spare-inventory``,
+       which no makefile defines.
+P6     The metal-only revision has no stage,         low       Add them before the rebuild closes. The       signoff run of the metal-only
+       configuration or check yet. Section 10.3                binding report must pair the bound flop       configuration, equivalence
+       describes it, but the repository holds no               (which keeps its spare name) with             item registers
+       binding script and report, no sign-off                  u_grade_luma_gain.term_7[23].
+       configuration freezing ports, pins, pin
+       order, outline, clock tree, placement and
+       base layers (TopMetal1 and its vias
+       included) against the base, no goals of no
+       cell added or moved and a latency equal to
+       the base's measured 23 cycles, and no run of
+       the ECO's own checks on it. The rebuilt
+       base's designed pixel reset tree, with a
+       slew bound and recovery and removal met at
+       every corner, is not in the specification
+       either.
+=====  ============================================  ========  ============================================  =============================
+
+The following table gives what was done on these findings before the base
+was rebuilt. Items it does not name stay open as the tables above give them.
+
+=====  ========================================================================  ========
+Item   Action                                                                    Commit
+=====  ========================================================================  ========
+P1     Each tile's groups are centred on the median place of the change's        df36d9c
+       operands and sum registers, which lies among the operands. The
+       rotation and luma gain groups stand in their channels (42.5% and 31.4%
+       at placement with them). The hue gain channel would reach 48.7% at
+       placement, over the 47% that leaves room for the 8 to 10 points of
+       growth to the routed layout, so its groups stand beyond its east end.
+P2     Every tile group holds a ``buf_8`` (13 in all, against the placement      df36d9c
+       ECO's 6 wire buffers).
+P3     The flops of each touched stage gate stand among that gate's              df36d9c
+       registers, in their own small groups, placed before the channels are
+       closed to the groups.
+P4     Dead gates' inputs go to the nearest tie net with room under the          3b7484b
+       fanout limit, the registers' own reset ties included (one load each
+       in the base), not only the spare groups' ties.
+P5     The spares stage reports every group with a cell beyond the 60 um         df36d9c
+       searched first. ``make spare-inventory`` writes the inventory.
+=====  ========================================================================  ========

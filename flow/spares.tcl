@@ -59,6 +59,21 @@ foreach blockage [$block getBlockages] {
 }
 set tiles [dict create]
 foreach macro [macro_insts] { dict lappend tiles [lindex [curve_of $macro] 0] [inst_box $macro] }
+# The gaps between neighbouring tiles carry the wiring between the tiles and the band: no spare stands
+# in them (in a first trial spares there detoured a sum-stage net to 0.197 pF, 1 ns of setup).
+set tile_boxes {}
+dict for {tile boxes} $tiles {
+  lassign [lsort -real -index 1 $boxes] lower upper
+  lappend tile_boxes [list [lindex $lower 0] [lindex $lower 1] [lindex $upper 2] [lindex $upper 3]]
+}
+foreach a $tile_boxes {
+  foreach b $tile_boxes {
+    set gap [expr {[lindex $b 0] - [lindex $a 2]}]
+    if {abs([lindex $a 1] - [lindex $b 1]) > 1.0 || $gap <= 0 || $gap > 2 * $TILE_GAP} continue
+    take [expr {[lindex $a 2] - $MACRO_HALO}] [lindex $a 1] [expr {[lindex $b 0] + $MACRO_HALO}] [lindex $a 3]
+  }
+}
+
 set channels [dict create]
 foreach tile $CTS_TIGHT_TILES {
   lassign [lsort -real -index 1 [dict get $tiles $tile]] lower upper
