@@ -15,7 +15,7 @@ for every tool, so that a run repeats exactly. Settings are kept in
 =========
 
 The stages run in the following order. ``make final`` runs them all, and
-``make backend-summary`` prints one line a stage from scan on.
+``make backend-summary`` prints one line a stage from reset_tree on.
 
 ============  =======================  ===================================================
 Stage         Script                   Work
@@ -28,6 +28,10 @@ pdn           flow/pdn.tcl             Metal1 rails, Metal5 and TopMetal1 straps
 place         flow/place.tcl           timing- and routability-driven placement with the
                                        ring region and the read-data registers held by
                                        their SRAM pins, repair
+reset_tree    flow/reset_tree.tcl      pixel reset buffering replaced by a designed tree,
+                                       held dont-touch
+spares        flow/spares.tcl          spare cell groups on free sites (specification,
+                                       section 10.2), held dont-touch
 scan          flow/scan.tcl            six chains stitched by placement, lockup latch,
                                        port buffers, electrical repair
 cts           flow/cts.tcl,            trunk, designed tree to the taps, stages below them,
@@ -418,3 +422,43 @@ and their selftests after the ECO build.
 
 ``signoff run signoff/sarez_scc_eco.toml`` judges the result. Its
 ``[frozen]`` table starts from the base database.
+
+11. Metal-only ECO revision
+===========================
+
+The metal-only revision carries the same patch on the base's spare cells.
+``make eco-metal`` runs the following stages under ``build/eco_metal/``,
+from the same base database and the same patched netlist as the placement
+ECO.
+
+================  =======================  ===================================================
+Stage             Script                   Work
+================  =======================  ===================================================
+eco-metal-patch   flow/eco_patch.py,       the changed registers' cones cut as in the
+                  flow/eco_bind.py         placement ECO, mapped to the spare types alone
+                                           (``SPARE_TYPES``), each gate bound to a free spare
+                                           of its type and each new register to a spare flop
+                                           on its clock gate
+eco-metal-route   flow/eco_metal.tcl       spares rewired, dead gates' inputs tied, changed
+                                           nets routed again, antennas repaired with spare
+                                           diodes, fill refilled where routes changed
+eco-metal-final   flow/eco_final.tcl,      fill cells kept as the base's, database, DEF,
+                  flow/stream.py           netlist, SDF, extracted timing, GDS
+================  =======================  ===================================================
+
+``eco_bind.py`` places every gate of the patch at the mean place of its
+drivers and loads, the base's pins and the other gates, and binds the gates
+of each type to that type's free spares, nearest pairs first and then by
+pairwise swaps while the sum of distances falls. The gates are then placed
+at their spares and bound again, three times. The binding, with each gate's
+distance and the register's pairing with its spare, is written to
+``build/eco_metal/patch/binding.txt``. A type that runs short stops the stage.
+
+``eco_metal.tcl`` stops if a cell was added, moved, removed or resized. A
+constant input goes to the nearest tie net with fewer than 8 loads. A gate
+left without loads keeps its place, its inputs go to tie nets, and its
+output net is taken away with any diode on it. The checks of section 7 run
+on this revision with ``ECO_OUT=build/eco_metal ECO_FROM=eco-metal-final
+ECO_CELL_LIMIT=0`` and the base's scan order, and ``signoff run
+signoff/sarez_scc_eco_metal.toml`` judges it with placement and base
+layers frozen.

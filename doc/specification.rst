@@ -864,18 +864,30 @@ clock gate, because the sinks of the tree are frozen, so each grading tile
 holds two spare flops under each of those two gates.
 
 The spares are placed after global placement by the ``spares`` stage,
-which finds free sites by querying the placed rows. It keeps off every
-macro's halo and the three grading channels, whose density the ECO
-provision limits. The plan is given in the following table.
+which finds free sites by querying the placed rows. The sum-stage logic of
+a tile lies between the base nets that the change reads (its operands,
+mostly stage 7+D terms in the channel) and the tile's ``value`` registers,
+which stand beyond an SRAM in two of the tiles. Each tile's groups are
+therefore centred on the median place of the operands' drivers and the
+``value`` registers, which lies among the operands. No spare stands in a
+macro's halo or in the 40 um gaps between neighbouring tiles, which carry
+the wiring between tiles and band. A grading channel takes its tile's
+groups only while its density at placement, with them, stays within 47%,
+because the channels grew by 8.1 to 9.7 points from placement to the routed
+layout in run 19 and the ECO provision allows 60%. The plan is given in the
+following table.
 
 =========================  ==================================================
 Item                       Plan
 =========================  ==================================================
 Tile groups                1.5 times each type of the tile's count, at most
-                           35 logic spares a group, centred on the mean place
-                           of the tile's sum-stage (``value``) registers
-Tile flops                 2 on the stage 7+D gate and 2 on the stage 8+D
-                           gate of each tile, spread over the tile's groups
+                           35 logic spares a group, each with one ``buf_8``
+                           for long wires (13 in all, against the 6 wire
+                           buffers of the placement ECO)
+Stage flops                2 on the stage 7+D gate and 2 on the stage 8+D
+                           gate of each tile, in groups of their own centred
+                           on the registers of that gate, so that their
+                           clock leaves stay short
 Repair cells               6 ``antennanp`` diodes (1.5 times the 4 diodes of
                            the placement ECO) and 2 ``dlygate4sd3_1`` delay
                            cells in every tile group, since the metal-only
@@ -888,12 +900,31 @@ Sparse grid                one group in each cell of a 6 by 4 grid over the
                            and 1 delay cell
 =========================  ==================================================
 
-On run 19's placement the stage placed 13 tile groups and 20 grid groups,
-1,019 cells of 10,857 um2, which adds 0.49 points of utilization. The tile
-groups' centres lie within 26 um of their sum stages and their farthest
-cells within 71 um. ``make spare-inventory`` lists every spare of the
-final database with its type, place and group, and for a flop its clock
-gate and chain.
+On run 19's placement the stage placed 13 tile groups, 6 stage flop groups
+and 20 grid groups: 1,033 cells of 11,171 um2, which adds 0.50 points of
+utilization. The grading channels reach 42.5% (grade_rotation) and 31.4%
+(grade_luma_gain) at placement with their spares, and grade_hue_gain,
+whose density would reach 48.7%, keeps its groups beyond its east end.
+The luma gain groups' centres lie within 13 um of their target, the
+rotation groups' within 77 um and the hue gain groups' within 79 um. The
+spare cells by type are given in the following table.
+
+====================  =====  ====================  =====
+Cell                  Count  Cell                  Count
+====================  =====  ====================  =====
+``a21oi_1``           110    ``xor2_1``            49
+``o21ai_1``           73     ``buf_2``             32
+``inv_1``             115    ``buf_8``             13
+``nand2_1``           65     ``mux2_1``            40
+``nor2_1``            63     ``sdfrbpq_1``         32
+``xnor2_1``           67     ``dlygate4sd3_1``     46
+``antennanp``         118    ``tielo``, ``tiehi``  184, 26
+====================  =====  ====================  =====
+
+``make spare-inventory`` writes every spare of a final database, with its
+type, place, group and state (free or used), and for a flop its clock gate
+and its chain and place in it, to ``sarez_scc_spares.csv`` beside the
+revision's views.
 
 10.3 Metal-only ECO
 -------------------

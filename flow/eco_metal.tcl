@@ -94,6 +94,7 @@ proc tie_net {level x y} {
     if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $net] }
   }
   if {$best eq ""} { error "no tie net of level $level with room near ($x $y)" }
+  [lindex $best 1] setDoNotTouch 0
   return [lindex $best 1]
 }
 
@@ -105,8 +106,11 @@ proc take_spare {name} {
   $inst setDoNotTouch 0
   foreach it [$inst getITerms] {
     if {![$it isInputSignal] || [$it getNet] eq "NULL"} continue
-    set master [[[$it getNet] getFirstOutput] getInst]
-    if {[[$master getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} { $it disconnect }
+    set net [$it getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+    $net setDoNotTouch 0
+    $it disconnect
   }
   return $inst
 }
