@@ -46,6 +46,8 @@ sarez_scc_func.sdc,                constraints of each mode, resolved on the rou
 sarez_scc_shift.sdc
 clock_slow.txt, clock_typ.txt,     mean register arrival of each clock (section 4)
 clock_fast.txt
+sarez_scc_spares.csv               spare cell inventory (section 11.1), written by
+                                   ``make spare-inventory`` from the final database
 =================================  ===================================================================
 
 The corners are given in the following table. The SPEF of each corner is the

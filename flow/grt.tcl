@@ -102,7 +102,9 @@ set overflow [overflow_in $out/congestion_repair.rpt]
 global_connect
 
 # ---- antennas by the technology's rules ------------------------------------------------------------------
+set held [release_dont_touch_nets]
 repair_antennas $ANTENNA_DIODE -iterations 5 -ratio_margin $ANTENNA_MARGIN
+hold_dont_touch_nets $held
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 

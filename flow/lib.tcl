@@ -421,7 +421,10 @@ proc place_antenna_diodes {report {prefix antenna_diode}} {
     lassign [$gate getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    set held [$net_obj isDoNotTouch]
+    $net_obj setDoNotTouch 0
     [$diode findITerm A] connect $net_obj
+    $net_obj setDoNotTouch $held
     lappend fresh $diode
   }
   set held {}
@@ -438,6 +441,19 @@ proc place_antenna_diodes {report {prefix antenna_diode}} {
   say "antenna diodes placed: [llength $fresh] on [llength [lsort -unique [dict values $violations]]] nets"
   global_route -end_incremental -allow_congestion
   return $fresh
+}
+
+# Dont-touch nets (the reset tree, the spares' ties) take antenna diodes like any other: the flag is lifted
+# around repair_antennas and put back.
+proc release_dont_touch_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0; lappend held $net }
+  }
+  return $held
+}
+proc hold_dont_touch_nets {nets} {
+  foreach net $nets { $net setDoNotTouch 1 }
 }
 
 # Detailed route, then antenna diodes and routing again while the checker finds any; returns the
