@@ -602,6 +602,39 @@ new wiring). The pin table, the clock pin and the supplies are those of the
 base revision. In run 18 the same comparison failed on the abstract's pin
 ``FILL`` (section 2).
 
+11.1 Spare cells and the metal-only revision
+--------------------------------------------
+
+From release 1.2 the base revision carries spare cells (Sarez-SCC block
+specification, section 10.2), and a third revision, the metal-only ECO,
+makes the rounding change on them with metal and via layers alone. It has
+the placement ECO's function and its views are built as the others', with
+``REVISION=eco_metal`` and ``VIEWS_DB=build/eco_metal/final/sarez_scc.odb``.
+The placement ECO serves an approval that comes before the base layers are
+on masks, the metal-only one an approval after that.
+
+Every revision's folder holds ``sarez_scc_spares.csv``, written by ``make
+spare-inventory`` (``scripts/spare_inventory.tcl``) from its final database.
+It has one line for each spare cell, with the columns of the following
+table. A later change must take its cells from the lines marked free, and
+a flop only from the clock gate of the register it replaces.
+
+==============  ===============================================================
+Column          Content
+==============  ===============================================================
+instance        instance name, ``spare_GROUP_NN`` or ``spare_GROUP_tie_LEVEL_N``
+cell            kit cell
+role            logic, flop, delay, diode or tie
+group           a grading tile's group, a stage gate's flop group, or a grid cell
+x_um, y_um      lower left corner, um
+orient          row orientation
+state           free, used (an output reaches a load other than a scan input, or
+                a diode's pin is on a net), or tie
+clock_gate      for a flop, the clock gate or port behind its clock pin
+chain           for a flop, its scan chain
+chain_position  for a flop, its place in the chain, from the scan input
+==============  ===============================================================
+
 12. Open points
 ===============
 

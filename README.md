@@ -64,12 +64,42 @@ section 7.1 states the freeze. The ECO revision is a patch in `eco/` that
 `make` applies to a copy of it, laid onto the base revision's routed
 database by the ECO stage.
 
+## Towards release 1.2
+
+Release 1.2 adds spare cells to the base revision and a third
+configuration, the metal-only ECO revision `sarez_scc_eco_metal`, which
+makes the same rounding change on those spares with metal and via layers
+alone. The placement ECO revision serves an approval of the change that
+comes before the base layers go to masks, and the metal-only revision one
+that comes after. The base also gets a designed buffer tree for the pixel
+reset. Main holds all of this, but no release run has been made of it, so
+release 1.2 does not exist yet and every figure in the targets table below
+is still release 1.1's (run 19, commit 34530a5). The state of the work is
+given in `runs/run20_spares.rst` and the following points.
+
+* `make spare-mix` maps the patch's cones to the spare types alone and
+  counts them by grading tile: 262 cells (83, 97 and 82), and one flop,
+  on the stage 7+D and 8+D clock gates. `flow/spare_plan.tcl` holds the
+  counts, and CI fails while it differs from a fresh copy.
+* The `spares` stage places 1.5 times each tile's count, a wire buffer,
+  diodes and delay cells in each tile group, two flops under each touched
+  stage gate of each tile and a sparse grid of 20 groups: 1,033 cells of
+  11,171 um2, 0.50 points of utilization on run 19's placement
+  (specification, section 10.2). `make spare-inventory` lists them in the
+  hand-off.
+* The `reset_tree` stage replaces the placement repair's buffering of the
+  pixel reset with a designed tree under a 0.50 ns slew bound at the slow
+  corner (specification, section 2.2.1).
+* `make eco-metal` binds the patch to the spares, and `make signoff` builds
+  and judges the three configurations.
+
 ## Targets
 
 The following table gives each target of the specification with its
-measured figure in each revision. Every figure is from run 19, from the
-sign-off command's report or the named project check, with the metal fill
-in place.
+measured figure in each revision of release 1.1. Every figure is from run
+19 (commit 34530a5), from the sign-off command's report or the named
+project check, with the metal fill in place. Main's head has changed the
+base since and has not been through a release run.
 
 | Target (specification) | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -111,10 +141,10 @@ The following weaknesses are known and are not misses of a target.
 * Metal2 and Metal3 reach 29.3% and 33.1%, under the kit's global 35%, so
   the chip's average on those layers must come from its own area. Metal1
   is left to the chip's fill.
-* The reset distribution from `u_pix_reset.release_stage[1]` is the
-  placement repair's buffering (five levels of `sg13g2_buf_1`, slews up to
-  0.88 ns in run 17), not a designed tree. It meets recovery with 1.85 ns
-  at the slow corner.
+* In release 1.1 the reset distribution from `u_pix_reset.release_stage[1]`
+  is the placement repair's buffering (five levels of `sg13g2_buf_1`,
+  slews up to 0.89 ns), not a designed tree. Main replaces it with the
+  `reset_tree` stage, which has not been through a release run.
 * Each repair stage after routing fills the whole block again. Only the ECO
   stage keeps the fill away from its changes.
 * The `route_eco` stage's own report includes the extra setup uncertainty
@@ -198,8 +228,12 @@ every corner. It then builds the ECO revision on the base's final database
 clock tree, supply wires, fill and latency against the base, scan shift,
 the clock check at every corner, the layout targets, the port timing of the
 views against the base's, the GDS layers and the timing without fill), each
-with its selftest, and runs `signoff run signoff/sarez_scc_eco.toml`. Run
-19 took 3 hours and 3 minutes on eight threads. `make signoff RECORD=1` also writes
+with its selftest, and runs `signoff run signoff/sarez_scc_eco.toml`. Last,
+it builds the metal-only ECO revision on the base's spares (`make
+eco-metal`, its views and spare inventory), runs the same ECO checks on it
+with no cell added, moved, removed or resized, and runs `signoff run
+signoff/sarez_scc_eco_metal.toml`. Run 19, which had the first two
+configurations only, took 3 hours and 3 minutes on eight threads. `make signoff RECORD=1` also writes
 the figures to `runs/signoff.csv`. Each miss stands in `signoff/pending`
 with its figure.
 
