@@ -32,6 +32,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
                              filled
 18     056e51e     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
 19     34530a5     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
+20     7e41d85     14        route      43,091       -0.226     -0.424     +0.044    0      0            2,224,320 (54.2%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -112,3 +113,6 @@ The records are:
   step.
 * ``run19_release_1_1.rst``: release 1.1's run with the views fix, against
   run 18's figures.
+* ``run20_spares.rst``: the base with spare cells and the reset tree to
+  detailed routing, the trials before it, and a first trial of the
+  metal-only ECO on its routed database.

@@ -10,10 +10,17 @@ key. The six curves live in twelve 256x32 SRAMs, a live and a shadow bank of
 each, loaded over a register ring on its own 25 MHz clock and swapped at a
 start of frame.
 
-![Routed and filled layout of run 19](runs/layout_run19.png)
+![Floorplan of run 20 by unit](runs/floorplan_run20.png)
 
-The picture is the GDS of the base revision in run 19, Metal2 to Metal5 with
-their fill, and the SRAM outlines (2139.84 by 1069.74 um).
+The picture is the floorplan of the base revision in run 20 (commit
+7e41d85, a development build of main, not a release), drawn by `make
+floorplan-picture` from its routed database: the twelve SRAMs by curve and
+bank with their pin edges, the standard cells by unit, the ring region,
+the pixel clock's trunk and designed tree down to the taps, the pins by
+edge and the spare cells. Pixels enter on the west edge, pass the
+converter, the qualifier tiles and the middle band's qualifier and grading
+logic, and leave through the back-converter and blend on the east edge.
+The routed and filled GDS of release 1.1 is `runs/layout_run19.png`.
 
 ## Releases
 
@@ -130,8 +137,15 @@ base since and has not been through a release run.
 
 ## Open items
 
-Each miss of a revision stands in `signoff/pending` under the revision's
-name, with its figure and cause. Neither revision has one, so the list holds no row.
+Each miss stands in `signoff/pending` under the name of its step in `make
+signoff`, with its figure and cause. Release 1.1 has none. The list holds
+three rows for the work towards release 1.2: the metal-only revision has
+not been built on a final base database (`eco_metal_build`) nor judged by
+the sign-off command (`signoff_eco_metal`), and run 20's global route left
+the luma gain sum stage 0.084 ns short of the ECO provision before the
+repairs after routing (`eco_provision`). Main's base with the spares and
+the reset tree has not been through the sign-off command, and the
+placement ECO has not been rebuilt on it.
 
 The following weaknesses are known and are not misses of a target.
 
