@@ -45,6 +45,8 @@ cts           -1.851 / -0.252      -1.709 / -0.251      41,446
 cts_repair    0.000 / +0.042       0.000 / +0.047       41,698
 grt           0.000 / +0.050       -0.084 / +0.051      43,081
 route         -0.189 / +0.030      -0.226 / +0.044      43,091
+clock         -0.062 / +0.170      -0.165 / +0.160      43,114
+balance
 ============  ===================  ===================  ========================
 
 The reset tree replaces 22 buffers in 5 levels with 24 in 3 to 5 levels
@@ -73,7 +75,11 @@ drivers and loads (largest 363.1 um). The register
 ``u_grade_luma_gain.term_7[23]`` took ``spare_grade_luma_gain_stage_7_01``
 on the tile's stage 7+D gate. The stage found no cell added, moved,
 removed or resized. 274 base gates were left without loads and became
-spares, and 3 diodes were freed. The types used against those placed are
+spares, and 3 diodes were freed. The changed nets (712 with the wide-wire
+nets of the upper tree) routed to no violation. The antenna check then
+found 14 gate pins over the ratio on the patch's nets, which took spare
+diodes 65 to 275 um away, and the stage was routing them again when this
+record was written. The types used against those placed are
 given in the following table.
 
 ============  ====  ======  ============  ====  ======
@@ -91,5 +97,7 @@ nor2_1        28    63      sdfrbpq_1     1     32
 
 No configuration of run 20 went through the sign-off command or the
 project's checks. The placement ECO was not rebuilt on the new base. The
-repairs after routing, the final stage, the views and the metal-only ECO
-on the final database had not finished when this record was written.
+repairs after routing (``route_repair`` was running), the final stage, the
+views and the metal-only ECO on the final database had not finished when
+this record was written. The metal-only stage has no setup or hold repair
+of its own yet, and a diode far from its gate may not clear the antenna.
