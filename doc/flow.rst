@@ -439,8 +439,9 @@ eco-metal-patch   flow/eco_patch.py,       the changed registers' cones cut as i
                                            (``SPARE_TYPES``), each gate bound to a free spare
                                            of its type and each new register to a spare flop
                                            on its clock gate
-eco-metal-route   flow/eco_metal.tcl       spares rewired, dead gates' inputs tied, changed
-                                           nets routed again, antennas repaired with spare
+eco-metal-route   flow/eco_metal.tcl       spares rewired, dead gates' inputs tied, hold
+                                           repaired with spare delay cells, changed nets
+                                           routed again, antennas repaired with spare
                                            diodes, fill refilled where routes changed
 eco-metal-final   flow/eco_final.tcl,      fill cells kept as the base's, database, DEF,
                   flow/stream.py           netlist, SDF, extracted timing, GDS
@@ -457,7 +458,11 @@ distance and the register's pairing with its spare, is written to
 ``eco_metal.tcl`` stops if a cell was added, moved, removed or resized. A
 constant input goes to the nearest tie net with fewer than 8 loads. A gate
 left without loads keeps its place, its inputs go to tie nets, and its
-output net is taken away with any diode on it. The checks of section 7 run
+output net is taken away with any diode on it. Hold is read at both corners
+on placement estimates before and after the patch: an endpoint that the
+patch takes under the 0.05 ns margin, or further under it than the base
+had it, gets the free spare delay cell nearest it in series before its
+pin. The stage stops if no free delay cell is left. The checks of section 7 run
 on this revision with ``ECO_OUT=build/eco_metal ECO_FROM=eco-metal-final
 ECO_CELL_LIMIT=0`` and the base's scan order, and ``signoff run
 signoff/sarez_scc_eco_metal.toml`` judges it with placement and base

@@ -40,6 +40,20 @@ odb::read_db $base_db $::env(ECO_BASE_DB)
 set base_block [[$base_db getChip] getBlock]
 remove_metal_fill
 set before [net_terminals]
+
+# ---- hold before the patch ---------------------------------------------------------------------------------
+# Endpoints under the hold margin, with their slack in ns, on placement estimates (the same estimate before and
+# after the patch, so that only the patch's own change counts).
+proc hold_short {} {
+  estimate_parasitics -placement
+  set short [dict create]
+  foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $::HOLD_MARGIN] {
+    dict set short [get_full_name [$end pin]] [list [expr {[$end slack] * 1e9}] [$end pin]]
+  }
+  return $short
+}
+set base_hold_short [hold_short]
+say "hold: [dict size $base_hold_short] endpoints of the base under the [format %.3f $HOLD_MARGIN] ns margin on estimates"
 global_route -start_incremental
 
 # ---- the bound patch ---------------------------------------------------------------------------------------
@@ -216,6 +230,56 @@ while {[llength $queue]} {
 }
 say "gates left dead, now spares: [llength $dead_names] {$dead}, diodes freed $freed_diodes"
 
+# ---- hold: spare delay cells -----------------------------------------------------------------------------------
+# An endpoint that the patch takes under the hold margin, or further under it than the base had it, gets the free
+# spare delay cell nearest it in series before its pin. Nothing is added: the delay cells are the spares' own.
+proc free_spares_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]} continue
+    set used 0
+    foreach it [$inst getITerms] { if {[$it isOutputSignal] && [$it getNet] ne "NULL"} { set used 1 } }
+    if {!$used} { lappend found $inst }
+  }
+  return $found
+}
+set hold_delays {}
+set hold_pins {}
+dict for {pin short} [hold_short] {
+  lassign $short slack sta_pin
+  if {[dict exists $base_hold_short $pin] && $slack >= [lindex [dict get $base_hold_short $pin] 0] - 0.005} continue
+  set it [sta::sta_to_db_pin $sta_pin]
+  if {$it eq "NULL" || $it eq ""} { error "hold endpoint $pin: no instance pin" }
+  set inst [$it getInst]
+  set net [$it getNet]
+  lassign [centre $inst] x y
+  set best {}
+  foreach delay [free_spares_of $SPARE_DELAY_CELL] {
+    lassign [centre $delay] dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $delay] }
+  }
+  if {$best eq ""} { error "hold: no free spare delay cell for $pin ([format %.3f $slack] ns)" }
+  lassign $best d delay
+  take_spare [$delay getName]
+  [$delay findITerm A] connect $net
+  $it disconnect
+  set fixed [new_net "eco_hold_[llength $hold_delays]"]
+  $it connect $fixed
+  [$delay findITerm X] connect $fixed
+  lappend hold_delays [$delay getName]
+  lappend hold_pins $pin
+  say "hold: $pin at [format %.3f $slack] ns takes [$delay getName], [format %.1f $d] um away"
+}
+if {[llength $hold_pins]} {
+  set after [hold_short]
+  foreach pin $hold_pins {
+    set slack [expr {[dict exists $after $pin] ? [format %.3f [lindex [dict get $after $pin] 0]] : "over the margin"}]
+    say "hold: $pin after its delay cell: $slack"
+  }
+}
+say "hold: [llength $hold_delays] spare delay cells taken"
+
 # ---- nothing added, moved or resized -------------------------------------------------------------------------
 set changed {}
 foreach inst [$block getInsts] {
@@ -328,6 +392,7 @@ puts $fh "added"
 puts $fh "bound   [join [concat [lmap inst $bound {$inst getName}] [lmap inst [dict values $registers] {$inst getName}]]]"
 puts $fh "dead    [join $dead_names]"
 puts $fh "diodes  [join $diodes]"
+puts $fh "delays  [join $hold_delays]"
 puts $fh "touched [join $touched]"
 puts $fh "endpoints [join [lsort -unique [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]]]"
 close $fh
