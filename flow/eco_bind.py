@@ -3,9 +3,12 @@
 # eco_bind.py : bind the ECO patch's gates to spare cells
 # ============================================================================
 """Read a patch of eco_patch.py, mapped to the spare types, and the base database's connectivity, and
-bind every new gate to a free spare of its master, and every new register to a spare flop on its
-clock gate, nearest its drivers and loads. Writes the bound patch for flow/eco_metal.tcl and the
-binding as a report."""
+bind every new gate to a free cell of its function, and every new register to a spare flop on its
+clock gate, nearest its drivers and loads. The free cells are the spares and the base's gates that the
+patch leaves without loads (the old logic of the changed cones, which flow/eco_metal.tcl would otherwise
+turn into spares where they stand). A gate of one grading unit takes only that unit's spares, the sparse
+grid's and that unit's freed gates. Writes the bound patch for flow/eco_metal.tcl and the binding as a
+report."""
 
 import argparse
 import math
@@ -14,8 +17,16 @@ import sys
 from collections import defaultdict
 
 SPARE_PREFIX = "spare_"
+GRID_PREFIX = "spare_grid_"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N"}
+FIXED_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi", "sg13g2_antennanp"}
 ROUNDS = 4
+
+
+def family(master):
+    """The function of a cell: its master without the drive strength (sg13g2_a21oi_2 -> sg13g2_a21oi)."""
+    return re.sub(r"_\d+$", "", master)
 
 
 def tcl_words(text):
@@ -118,6 +129,70 @@ def read_patch(path):
     return cells, registers, connects
 
 
+def freed_cells(base, cells, connects):
+    """Base gates that the patch leaves without loads, found back from the changed pins as flow/eco_metal.tcl
+    finds them: a net is live while it has a port, a load outside the freed cells (diodes do not count) or
+    a reader in the patch; a gate all of whose output nets are dead is freed. Registers, clock gates,
+    latches, macros, ties, diodes and spares never are."""
+    rewired = {(connect["sink"], connect["pin"]) for connect in connects}
+    read = set()
+    for cell in cells:
+        for pin, ref in cell["pins"].items():
+            if pin not in OUTPUT_PINS and ref[0] == "net":
+                read.add(ref[1])
+    for connect in connects:
+        if connect["ref"][0] == "net":
+            read.add(connect["ref"][1])
+    outputs = defaultdict(list)
+    for net, (cell, pin) in base.driver.items():
+        outputs[cell].append(net)
+
+    def removable(name):
+        cell = base.cells.get(name)
+        if cell is None or name.startswith(SPARE_PREFIX) or cell["master"] in FIXED_MASTERS:
+            return False
+        if not cell["master"].startswith("sg13g2_") or SEQUENTIAL_PINS & set(base.pins[name]):
+            return False
+        return True
+
+    freed = set()
+
+    def live(net):
+        if net in read or net in base.ports:
+            return True
+        for cell, pin in base.loads.get(net, []):
+            if (cell, pin) in rewired or cell in freed or base.cells[cell]["master"] == "sg13g2_antennanp":
+                continue
+            return True
+        return False
+
+    queue = [base.pins[connect["sink"]].get(connect["pin"]) for connect in connects]
+    while queue:
+        net = queue.pop()
+        if net is None or net not in base.driver:
+            continue
+        name = base.driver[net][0]
+        if name in freed or not removable(name):
+            continue
+        if any(live(out) for out in outputs[name]):
+            continue
+        freed.add(name)
+        queue += [n for pin, n in base.pins[name].items() if pin not in OUTPUT_PINS]
+    return freed
+
+
+def unit_of(name):
+    """The grading unit of a base cell or a spare: u_grade_X.… and spare_grade_X_… give grade_X."""
+    match = re.match(r"(?:u_|spare_)(grade_[a-z]+(?:_[a-z]+)?)[._]", name)
+    if not match:
+        return None
+    unit = match.group(1)
+    for known in ("grade_rotation", "grade_hue_gain", "grade_luma_gain"):
+        if unit.startswith(known):
+            return known
+    return None
+
+
 def mean(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
@@ -161,11 +236,22 @@ def main():
     base = Base(args.connectivity)
     cells, registers, connects = read_patch(args.patch)
 
+    # A spare is free while its output is open: the grid's hold multiplexers drive their flops.
     spares = defaultdict(list)
+    driving = {cell for cell, pin in base.driver.values()}
     for name, cell in base.cells.items():
-        if name.startswith(SPARE_PREFIX):
+        if name.startswith(SPARE_PREFIX) and (name not in driving or SEQUENTIAL_PINS & set(base.pins[name])):
             spares[cell["master"]].append(name)
     spare_place = {name: base.place(name) for names in spares.values() for name in names}
+
+    # Free cells of each function: spare logic cells, and the gates that the patch frees.
+    freed = freed_cells(base, cells, connects)
+    free_by_family = defaultdict(list)
+    for master, names in spares.items():
+        free_by_family[family(master)] += names
+    for name in sorted(freed):
+        free_by_family[family(base.cells[name]["master"])].append(name)
+        spare_place[name] = base.place(name)
 
     # ---- registers: spare flops on the same clock gate ----
     report = []
@@ -242,17 +328,60 @@ def main():
     for _ in range(ROUNDS):
         places = {cell["name"]: mean(neighbours(cell, places) or [places[cell["name"]]]) for cell in cells}
 
+    # The grading unit of each gate: that of the changed registers its outputs reach, where there is one.
+    reach = defaultdict(set)
+    for connect in connects:
+        ref = connect["ref"]
+        key = (ref[0], ref[1]) if ref[0] != "register" else ("register", plain(ref[1]))
+        reach[key].add(unit_of(connect["sink"]))
+    gate_unit = {}
+    for _ in range(len(cells) + 1):
+        changed = False
+        for cell in cells:
+            units = set()
+            for pin, ref in cell["pins"].items():
+                if pin in OUTPUT_PINS:
+                    units |= reach.get((ref[0], ref[1]), set())
+            for pin, ref in cell["pins"].items():
+                if pin not in OUTPUT_PINS and ref[0] == "net" and ref[1].startswith("eco_net_"):
+                    before = len(reach[(ref[0], ref[1])])
+                    reach[(ref[0], ref[1])] |= units
+                    changed |= len(reach[(ref[0], ref[1])]) != before
+            gate_unit[cell["name"]] = next(iter(units)) if len(units) == 1 else None
+        if not changed:
+            break
+
+    def allowed(gate, candidate):
+        unit = gate_unit.get(gate)
+        if unit is None or candidate.startswith(GRID_PREFIX):
+            return True
+        return unit_of(candidate) in (unit, None) if not candidate.startswith(SPARE_PREFIX) else unit_of(candidate) == unit
+
     bound = {}
     for round_index in range(3):
-        by_master = defaultdict(list)
+        by_family = defaultdict(list)
         for cell in cells:
-            by_master[cell["master"]].append(cell["name"])
+            by_family[family(cell["master"])].append(cell["name"])
         bound = {}
-        for master, names in sorted(by_master.items()):
-            free = [s for s in spares.get(master, []) if s not in used]
+        for fam, names in sorted(by_family.items()):
+            free = [s for s in free_by_family.get(fam, []) if s not in used]
             if len(free) < len(names):
-                sys.exit(f"eco_bind: {len(names)} {master} needed, {len(free)} spares free")
-            bound.update(assign(names, free, places, spare_place))
+                sys.exit(f"eco_bind: {len(names)} {fam} needed, {len(free)} free")
+            # Each unit's gates first among that unit's cells, the rest among all that remain.
+            units = sorted({gate_unit.get(n) for n in names if gate_unit.get(n)})
+            taken = set()
+            for unit in units:
+                group = [n for n in names if gate_unit.get(n) == unit]
+                pool = [c for c in free if c not in taken and allowed(group[0], c)]
+                if len(pool) < len(group):
+                    sys.exit(f"eco_bind: {len(group)} {fam} needed in {unit}, {len(pool)} free there")
+                part = assign(group, pool, places, spare_place)
+                bound.update(part)
+                taken |= set(part.values())
+            rest = [n for n in names if not gate_unit.get(n)]
+            if rest:
+                part = assign(rest, [c for c in free if c not in taken], places, spare_place)
+                bound.update(part)
         # Neighbours at their spares' places from the second round on.
         placed = {name: spare_place[bound[name]] for name in bound}
         places = {cell["name"]: mean(neighbours(cell, placed) or [placed[cell["name"]]]) for cell in cells}
@@ -274,7 +403,11 @@ def main():
             out.write(f"register {{{escape(register['name'])}}} {{{escape(spare)}}} {register['master']}\n")
         for cell in cells:
             pins = " ".join(f"{pin} {ref_text(ref)}" for pin, ref in sorted(cell["pins"].items()))
-            out.write(f"cell {cell['name']} {{{escape(bound[cell['name']])}}} {cell['master']} {{{pins}}}\n")
+            target = bound[cell["name"]]
+            out.write(f"cell {cell['name']} {{{base.cells[target]['odb'] if target in freed else escape(target)}}} "
+                      f"{base.cells[target]['master']} {{{pins}}}\n")
+        for name in sorted(freed):
+            out.write(f"freed {{{base.cells[name]['odb']}}}\n")
         for connect in connects:
             sink = register_bound.get(connect["sink"], connect["sink"])
             out.write(f"connect {{{escape(sink)}}} {connect['pin']} {ref_text(connect['ref'])}\n")
@@ -285,12 +418,16 @@ def main():
         totals[cell["master"]][0] += 1
     for master, names in spares.items():
         totals[master][1] = len(names)
-    lines = [f"gates bound           {len(bound)}",
+    for name in freed:
+        totals[base.cells[name]["master"]][1] += 1
+    reused = sum(1 for spare in bound.values() if spare in freed)
+    lines = [f"gates bound           {len(bound)}, {reused} of them to base gates that the patch frees "
+             f"({len(freed)} freed)",
              f"registers bound       {len(register_bound)}",
              f"pins reconnected      {len(connects)}",
              f"distance to the mean place of drivers and loads: mean {sum(lengths) / max(1, len(lengths)):.1f} um, "
              f"largest {max(lengths, default=0.0):.1f} um",
-             "by master (used of spares):"]
+             "by master (patch gates of the master; spares and freed gates of the master):"]
     for master, (need, have) in sorted(totals.items()):
         if need or master in spares:
             lines.append(f"  {master:<22} {need:4d} of {have:4d}")

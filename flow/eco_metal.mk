@@ -15,10 +15,10 @@ ECO_METAL_GDS      := $(ECO_METAL_DIR)/final/$(DESIGN).gds
 # to a spare of the base.
 eco-metal-patch: eco-synth eco-base
 	@$(STAGE) $(ECO_METAL_DIR)/patch "$(ECO_CONNECTIVITY) $(ECO_SYNTH_JSON) flow/eco_patch.py flow/eco_bind.py $(SLOW_LIBS)" \
-	  "types=$(SPARE_TYPES) remap=$(ECO_REMAP_SCRIPT)" -- \
+	  "types=$(SPARE_TYPES) remap=$(SPARE_REMAP_SCRIPT)" -- \
 	  sh -c 'python3 flow/eco_patch.py --base $(ECO_CONNECTIVITY) --new $(ECO_SYNTH_JSON) --liberty $(SLOW_LIBS) \
 	      --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(ECO_REMAP_SCRIPT)" --allow-only $(SPARE_TYPES) \
+	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(SPARE_REMAP_SCRIPT)" --allow-only $(SPARE_TYPES) \
 	      --patch $(ECO_METAL_PATCH) --report $(ECO_METAL_DIR)/patch/report.txt && \
 	    python3 flow/eco_bind.py --patch $(ECO_METAL_PATCH) --connectivity $(ECO_CONNECTIVITY) \
 	      --out $(ECO_METAL_BOUND) --report $(ECO_METAL_DIR)/patch/binding.txt'

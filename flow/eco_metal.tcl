@@ -60,16 +60,19 @@ global_route -start_incremental
 set bound_cells {}
 set bound_registers {}
 set patch_connects {}
+set freed_cells {}
 set fh [open $::env(ECO_BOUND)]
 foreach line [split [read $fh] \n] {
   switch -- [lindex $line 0] {
     cell     { lappend bound_cells [lrange $line 1 end] }
     register { lappend bound_registers [lrange $line 1 end] }
     connect  { lappend patch_connects [lrange $line 1 end] }
+    freed    { lappend freed_cells [lindex $line 1] }
   }
 }
 close $fh
-say "bound patch: [llength $bound_cells] gates, [llength $bound_registers] registers, [llength $patch_connects] pins"
+say "bound patch: [llength $bound_cells] gates, [llength $bound_registers] registers, [llength $patch_connects] pins,\
+  [llength $freed_cells] base gates freed by the patch"
 
 proc new_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -129,6 +132,38 @@ proc take_spare {name} {
   return $inst
 }
 
+# A base gate that the patch frees (eco_bind.py lists them) and binds again: every signal pin leaves its old
+# net first. Its output's remaining loads must all be freed gates or diodes, since the changed pins have left
+# already; the old nets join the walk for dead logic below.
+set reuse_nets {}
+set reused {}
+proc take_cell {name} {
+  if {[string match spare_* $name]} { return [take_spare $name] }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "freed gate $name not found" }
+  if {$name ni $::freed_cells} { error "$name is neither a spare nor a gate that the patch frees" }
+  foreach it [$inst getITerms] {
+    if {![$it isInputSignal] && ![$it isOutputSignal]} continue
+    set net [$it getNet]
+    if {$net eq "NULL"} continue
+    if {[$it isOutputSignal]} {
+      if {[llength [$net getBTerms]]} { error "$name drives a port" }
+      foreach load [$net getITerms] {
+        if {$load eq $it || ![$load isInputSignal]} continue
+        set other [$load getInst]
+        if {[[$other getMaster] getName] eq $::ANTENNA_DIODE || [$other getName] in $::freed_cells} continue
+        error "$name still drives [$other getName]/[[$load getMTerm] getName], which the patch does not free"
+      }
+    }
+    $net setDoNotTouch 0
+    lappend ::reuse_nets [$net getName]
+    $it disconnect
+  }
+  $inst setDoNotTouch 0
+  lappend ::reused $name
+  return $inst
+}
+
 set registers [dict create]
 foreach item $bound_registers {
   lassign $item rtl_name spare master
@@ -157,21 +192,6 @@ proc patch_net {ref x y} {
   error "unknown reference $ref"
 }
 
-# ---- gates on spares ---------------------------------------------------------------------------------------
-set bound {}
-foreach item $bound_cells {
-  lassign $item patch_name spare master connections
-  set inst [take_spare $spare]
-  if {[[$inst getMaster] getName] ne $master} { error "$spare is no $master" }
-  lappend bound $inst
-  lassign [centre $inst] x y
-  foreach {pin ref} $connections {
-    set it [$inst findITerm $pin]
-    if {[$it getNet] ne "NULL"} { $it disconnect }
-    $it connect [patch_net $ref $x $y]
-  }
-}
-
 # ---- changed pins ------------------------------------------------------------------------------------------
 set released {}
 foreach item $patch_connects {
@@ -186,6 +206,21 @@ foreach item $patch_connects {
   $it connect [patch_net $ref $x $y]
 }
 
+# ---- gates on spares and freed gates ---------------------------------------------------------------------
+set bound {}
+foreach item $bound_cells {
+  lassign $item patch_name spare master connections
+  set inst [take_cell $spare]
+  if {[[$inst getMaster] getName] ne $master} { error "$spare is no $master" }
+  lappend bound $inst
+  lassign [centre $inst] x y
+  foreach {pin ref} $connections {
+    set it [$inst findITerm $pin]
+    if {[$it getNet] ne "NULL"} { $it disconnect }
+    $it connect [patch_net $ref $x $y]
+  }
+}
+
 # ---- dead logic becomes spare ------------------------------------------------------------------------------
 # A gate whose outputs no longer reach a load keeps its place. Its inputs go to tie nets and its output net,
 # with any diode on it, is taken away. Registers, macros and clock cells stay as they are.
@@ -195,7 +230,7 @@ proc is_load {it} {
 set dead [dict create]
 set dead_names {}
 set freed_diodes 0
-set queue $released
+set queue [concat $released $reuse_nets]
 while {[llength $queue]} {
   set name [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -228,7 +263,23 @@ while {[llength $queue]} {
   dict incr dead [$master getName]
   lappend dead_names [$driver getName]
 }
+# Old nets of the bound freed gates that are left with no driver: their diodes are freed and the net goes.
+foreach name [lsort -unique $reuse_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  if {[lsearch -exact [lmap it [$net getITerms] {expr {[$it isOutputSignal] || [is_load $it]}}] 1] >= 0} continue
+  foreach it [$net getITerms] { incr freed_diodes; $it disconnect }
+  odb::dbNet_destroy $net
+}
 say "gates left dead, now spares: [llength $dead_names] {$dead}, diodes freed $freed_diodes"
+say "freed gates bound again: [llength $reused]"
+# The patch's freed gates are exactly those bound again and those found dead here.
+set found [lsort [concat $reused $dead_names]]
+if {$found ne [lsort $freed_cells]} {
+  set missing [lmap n $freed_cells {expr {$n in $found ? [continue] : $n}}]
+  set extra [lmap n $found {expr {$n in $freed_cells ? [continue] : $n}}]
+  error "freed gates differ from eco_bind.py's: not found dead [lrange $missing 0 9], found dead besides [lrange $extra 0 9]"
+}
 
 # ---- hold: spare delay cells -----------------------------------------------------------------------------------
 # An endpoint that the patch takes under the hold margin, or further under it than the base had it, gets the free
@@ -390,6 +441,7 @@ write_db $out/$DESIGN.odb
 set fh [open $out/patch_cells.txt w]
 puts $fh "added"
 puts $fh "bound   [join [concat [lmap inst $bound {$inst getName}] [lmap inst [dict values $registers] {$inst getName}]]]"
+puts $fh "reused  [join $reused]"
 puts $fh "dead    [join $dead_names]"
 puts $fh "diodes  [join $diodes]"
 puts $fh "delays  [join $hold_delays]"
