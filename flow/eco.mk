@@ -29,10 +29,11 @@ SLOW_STDCELL_LIB:= $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_LIBS))
 ECO_REMAP_SCRIPT:= +strash;&get,-n;&dch,-f;&nf,-R,15;&put;topo;stime,-c;buffer,-c,-N,8
 ECO_DONT_USE    := sg13g2_sighold 'sg13g2_dlygate*' 'sg13g2_lgcp*' 'sg13g2_slgcp*'
 
-# The restricted synthesis for the spares balances the cones for depth first (&sopb): on run 20's final database
-# the script above gave the hue gain sum stage 20 levels of spare gates and -3.9 ns on placement estimates
-# with the freed gates bound again; &sopb cut ABC's delay of the cones from 3.02 to 1.86 ns for 376 gates
-# in place of 261 (runs/run21_metal_eco.rst).
+# The metal-only ECO maps its cones to the spare types balanced for depth first (&sopb). With the mapping above,
+# run 20's final database gave the hue gain sum stage 20 levels of spare gates (-3.9 ns on placement estimates
+# with the freed gates bound again); &sopb cut ABC's delay of the cones from 3.02 to 1.86 ns for 376 gates in
+# place of 261, which the freed gates make up. The spare plan stays derived from the mapping above: the plan
+# derived from this one (1,300 spares) broke the rotation sum stage at global route (runs/run21_metal_eco.rst).
 SPARE_REMAP_SCRIPT:= +strash;&get,-n;&sopb;&dch,-f;&nf,-R,0;&put;topo;buffer,-c,-N,8
 
 # The spare types: the restricted synthesis of the patch may use these alone (specification, spare cells).
@@ -60,11 +61,11 @@ eco-synth: eco-rtl
 # flow/spare_plan.tcl. Fails while the committed plan differs from the fresh one.
 spare-mix: eco-synth floorplan
 	@$(STAGE) $(SPARE_MIX_DIR) "$(FP_DB) $(ECO_SYNTH_JSON) flow/eco_base.tcl flow/eco_patch.py flow/spare_mix.py $(SLOW_LIBS)" \
-	  "types=$(SPARE_TYPES) remap=$(SPARE_REMAP_SCRIPT)" -- \
+	  "types=$(SPARE_TYPES) remap=$(ECO_REMAP_SCRIPT)" -- \
 	  sh -c 'env ECO_BASE_DB=$(FP_DB) ECO_BASE_OUT=$(SPARE_MIX_DIR) $(OR) flow/eco_base.tcl && \
 	    python3 flow/eco_patch.py --base $(SPARE_MIX_DIR)/connectivity.txt --new $(ECO_SYNTH_JSON) --liberty $(SLOW_LIBS) \
 	      --scan-master sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-master sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2 \
-	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(SPARE_REMAP_SCRIPT)" --allow-only $(SPARE_TYPES) \
+	      --remap $(SLOW_STDCELL_LIB) --remap-script "$(ECO_REMAP_SCRIPT)" --allow-only $(SPARE_TYPES) \
 	      --patch $(SPARE_MIX_DIR)/patch.tcl --report $(SPARE_MIX_DIR)/report.txt && \
 	    python3 flow/spare_mix.py --patch $(SPARE_MIX_DIR)/patch.tcl --connectivity $(SPARE_MIX_DIR)/connectivity.txt \
 	      --out $(SPARE_MIX_DIR)/spare_plan.tcl'

@@ -24,6 +24,11 @@ FIXED_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi", "sg13g2_antennanp"}
 ROUNDS = 4
 
 
+def drive(master):
+    match = re.search(r"_(\d+)$", master)
+    return int(match.group(1)) if match else 1
+
+
 def family(master):
     """The function of a cell: its master without the drive strength (sg13g2_a21oi_2 -> sg13g2_a21oi)."""
     return re.sub(r"_\d+$", "", master)
@@ -351,7 +356,12 @@ def main():
         if not changed:
             break
 
+    # A freed gate serves a patch gate of its function and of at least its drive.
+    gate_drive = {cell["name"]: drive(cell["master"]) for cell in cells}
+
     def allowed(gate, candidate):
+        if drive(base.cells[candidate]["master"]) < gate_drive[gate]:
+            return False
         unit = gate_unit.get(gate)
         if unit is None or candidate.startswith(GRID_PREFIX):
             return True
@@ -385,6 +395,98 @@ def main():
         # Neighbours at their spares' places from the second round on.
         placed = {name: spare_place[bound[name]] for name in bound}
         places = {cell["name"]: mean(neighbours(cell, placed) or [placed[cell["name"]]]) for cell in cells}
+
+    # ---- refinement: weighted wire length of the patch's nets ----
+    # Each net's half-perimeter over its pins at their bound places, weighted by how deep the longest path
+    # through its driver is, so that the deepest chains are kept shortest. A gate moves to a free cell of its
+    # function, or swaps cells with a gate of the same function, while the weighted sum falls.
+    pins_of = defaultdict(list)          # net -> [("gate", name) | ("fixed", (x, y))]
+    gate_nets = defaultdict(set)
+    for cell in cells:
+        for pin, ref in cell["pins"].items():
+            key = (ref[0], ref[1]) if ref[0] != "register" else ("register", plain(ref[1]))
+            if ref[0] == "tie":
+                continue
+            pins_of[key].append(("gate", cell["name"]))
+            gate_nets[cell["name"]].add(key)
+    for key in list(pins_of):
+        pins_of[key] += [("fixed", p) for p in anchor(list(key)) + sink_places.get(key, [])]
+    level_in, level_out = {}, {}
+
+    def depth_in(name, seen=()):
+        if name not in level_in:
+            cell = by_name[name]
+            drivers = [driver_of[(r[0], r[1])] for p, r in cell["pins"].items()
+                       if p not in OUTPUT_PINS and (r[0], r[1]) in driver_of]
+            level_in[name] = 1 + max((depth_in(d) for d in drivers), default=0)
+        return level_in[name]
+
+    def depth_out(name):
+        if name not in level_out:
+            cell = by_name[name]
+            loads = [n for p, r in cell["pins"].items() if p in OUTPUT_PINS for n in loads_of.get((r[0], r[1]), [])]
+            level_out[name] = 1 + max((depth_out(n) for n in loads), default=0)
+        return level_out[name]
+
+    sys.setrecursionlimit(10000)
+    crit = {cell["name"]: depth_in(cell["name"]) + depth_out(cell["name"]) - 1 for cell in cells}
+    deepest = max(crit.values(), default=1)
+    weight = {}
+    for key, pins in pins_of.items():
+        gates = [n for kind, n in pins if kind == "gate"]
+        weight[key] = 1 + 9 * (max(crit[n] for n in gates) / deepest) ** 6
+
+    def net_length(key, where):
+        xs, ys = [], []
+        for kind, item in pins_of[key]:
+            x, y = where[item] if kind == "gate" else item
+            xs.append(x)
+            ys.append(y)
+        return (max(xs) - min(xs) + max(ys) - min(ys)) * weight[key]
+
+    where = {name: spare_place[spare] for name, spare in bound.items()}
+    owner = {spare: name for name, spare in bound.items()}
+    start_length = sum(net_length(key, where) for key in pins_of)
+    for _ in range(6):
+        moved = 0
+        for cell in sorted(cells, key=lambda c: -crit[c["name"]]):
+            name = cell["name"]
+            fam = family(cell["master"])
+            best = (0.0, None)
+            for candidate in free_by_family.get(fam, []):
+                if candidate in used or candidate == bound[name] or not allowed(name, candidate):
+                    continue
+                other = owner.get(candidate)
+                if other is not None and not allowed(other, bound[name]):
+                    continue
+                nets = gate_nets[name] | (gate_nets[other] if other else set())
+                before = sum(net_length(key, where) for key in nets)
+                trial = dict(where)
+                trial[name] = spare_place[candidate]
+                if other:
+                    trial[other] = spare_place[bound[name]]
+                gain = before - sum(net_length(key, trial) for key in nets)
+                if gain > best[0] + 1e-6:
+                    best = (gain, candidate)
+            if best[1] is None:
+                continue
+            candidate = best[1]
+            other = owner.get(candidate)
+            old = bound[name]
+            bound[name] = candidate
+            owner[candidate] = name
+            where[name] = spare_place[candidate]
+            if other:
+                bound[other] = old
+                owner[old] = other
+                where[other] = spare_place[old]
+            else:
+                del owner[old]
+            moved += 1
+        if not moved:
+            break
+    end_length = sum(net_length(key, where) for key in pins_of)
+    places = {cell["name"]: mean(neighbours(cell, where) or [where[cell["name"]]]) for cell in cells}
 
     # ---- write ----
     def ref_text(ref):
@@ -427,6 +529,8 @@ def main():
              f"pins reconnected      {len(connects)}",
              f"distance to the mean place of drivers and loads: mean {sum(lengths) / max(1, len(lengths)):.1f} um, "
              f"largest {max(lengths, default=0.0):.1f} um",
+             f"weighted wire length of the patch's nets: {start_length:.0f} um after binding, {end_length:.0f} um "
+             f"after refinement (deepest path {deepest} gates)",
              "by master (patch gates of the master; spares and freed gates of the master):"]
     for master, (need, have) in sorted(totals.items()):
         if need or master in spares:

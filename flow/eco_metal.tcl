@@ -281,6 +281,127 @@ if {$found ne [lsort $freed_cells]} {
   error "freed gates differ from eco_bind.py's: not found dead [lrange $missing 0 9], found dead besides [lrange $extra 0 9]"
 }
 
+# ---- setup: free buffers on the patch's long nets ----------------------------------------------------------
+# The spares are of the smallest drive. On placement estimates, a patch endpoint whose setup slack is under
+# 0.15 ns has its worst path read: the heaviest net over 30 fF there that a bound gate drives, or a base gate whose
+# net the patch reads, gets a free buffer, a spare or a gate of the buf family that the patch freed, the one
+# nearest the driver and no further from it than a third of the net's half-perimeter (80 um at most). The
+# buffer takes all the loads behind a bound gate, and only the patch's loads behind a base gate. A buffer that
+# does not raise the endpoint's slack by 10 ps is taken out again. Nothing is added or moved.
+set setup_cap_limit 30e-15
+set setup_target    0.15      ;# ns on placement estimates, for the routed wires' excess over them
+set setup_buffers {}
+set patch_drivers [concat [lmap inst $bound {$inst getName}] [lmap inst [dict values $registers] {$inst getName}]]
+set endpoint_names [lsort -unique [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]]
+foreach {rtl inst} $registers { lappend endpoint_names "[$inst getName]/D" }
+proc free_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {![string match spare_* [$inst getName]] && [$inst getName] ni $::dead_names} continue
+    if {[[$inst findITerm X] getNet] ne "NULL"} continue
+    lappend found $inst
+  }
+  return $found
+}
+proc net_box {net} {
+  set xs {}; set ys {}
+  foreach it [$net getITerms] { lassign [centre [$it getInst]] x y; lappend xs $x; lappend ys $y }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc endpoint_slack {name} { return [get_property [sta::find_pin $name] slack_max] }
+# The loads of a net that the buffer takes: all of them behind a bound gate, only the patch's own behind a
+# base gate whose net the patch reads.
+proc move_loads {from to driver {only {}}} {
+  foreach it [$from getITerms] {
+    if {$it eq $driver || ![$it isInputSignal]} continue
+    if {[llength $only] && [[$it getInst] getName] ni $only} continue
+    $it disconnect
+    $it connect $to
+  }
+}
+proc patch_loads {net} {
+  set names {}
+  foreach it [$net getITerms] {
+    if {[$it isInputSignal] && [[$it getInst] getName] in $::patch_drivers} { lappend names [[$it getInst] getName] }
+  }
+  return $names
+}
+set tried {}
+for {set round 1} {$round <= 60} {incr round} {
+  estimate_parasitics -placement
+  set failing {}
+  foreach name $endpoint_names {
+    set slack [endpoint_slack $name]
+    if {$slack < $setup_target} { lappend failing [list $slack $name] }
+  }
+  if {![llength $failing]} break
+  set done 0
+  foreach item [lsort -real -index 0 $failing] {
+    lassign $item slack name
+    set end [lindex [find_timing_paths -path_delay max -to [sta::find_pin $name] -group_path_count 1] 0]
+    set best {}
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} continue
+      set it [sta::sta_to_db_pin $pin]
+      if {$it eq "NULL" || $it eq ""} continue
+      set driver [$it getInst]
+      if {[$driver getName] in $setup_buffers} continue
+      set net [$it getNet]
+      if {[$net getName] in $tried} continue
+      if {[$driver getName] ni $patch_drivers && ![llength [patch_loads $net]]} continue
+      set cap [[$pin net] capacitance [sta::cmd_scene] max]
+      if {$cap > $setup_cap_limit && ($best eq "" || $cap > [lindex $best 0])} { set best [list $cap $it $net] }
+    }
+    if {$best eq ""} continue
+    lassign $best cap it net
+    lappend tried [$net getName]
+    lassign [centre [$it getInst]] x y
+    lassign [net_box $net] x0 y0 x1 y1
+    set reach [expr {min(80.0, (($x1 - $x0) + ($y1 - $y0)) / 3.0)}]
+    set choice {}
+    foreach buffer [free_buffers] {
+      lassign [centre $buffer] bx by
+      set d [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$d <= $reach && ($choice eq "" || $d < [lindex $choice 0])} { set choice [list $d $buffer] }
+    }
+    if {$choice eq ""} { say "setup: $name at [format %.3f $slack] ns: no free buffer within [format %.0f $reach] um of [[$it getInst] getName]"; continue }
+    lassign $choice d buffer
+    set buffer_name [$buffer getName]
+    if {[string match spare_* $buffer_name]} { take_spare $buffer_name } else {
+      $buffer setDoNotTouch 0
+      foreach bit [$buffer getITerms] { if {[$bit isInputSignal] && [$bit getNet] ne "NULL"} { $bit disconnect } }
+    }
+    set fresh [new_net "eco_setup_[llength $setup_buffers]_[llength $tried]"]
+    set only [expr {[[$it getInst] getName] in $patch_drivers ? {} : [patch_loads $net]}]
+    move_loads $net $fresh $it $only
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $fresh
+    estimate_parasitics -placement
+    set after [endpoint_slack $name]
+    if {$after < $slack + 0.010} {
+      # No gain: the loads go back and the buffer is free again, its input tied.
+      [$buffer findITerm X] disconnect
+      [$buffer findITerm A] disconnect
+      move_loads $fresh $net $it
+      odb::dbNet_destroy $fresh
+      lassign [centre $buffer] bx by
+      [$buffer findITerm A] connect [tie_net any $bx $by]
+      say "setup: $name [format %.3f $slack] ns, [format %.0f [expr {$cap * 1e15}]] fF on [$net getName]: $buffer_name gave [format %.3f $after], taken out"
+      continue
+    }
+    lappend setup_buffers $buffer_name
+    lappend patch_drivers $buffer_name
+    say "setup: $name [format %.3f $slack] -> [format %.3f $after] ns, [format %.0f [expr {$cap * 1e15}]] fF on [$net getName] driven by [[$it getInst] getName], buffered by $buffer_name [format %.1f $d] um away"
+    set done 1
+    break
+  }
+  if {!$done} break
+}
+estimate_parasitics -placement
+set worst [tcl::mathfunc::min {*}[lmap name $endpoint_names {endpoint_slack $name}]]
+say "setup: [llength $setup_buffers] free buffers taken, worst patch endpoint [format %.3f $worst] ns on placement estimates"
+
 # ---- hold: spare delay cells -----------------------------------------------------------------------------------
 # An endpoint that the patch takes under the hold margin, or further under it than the base had it, gets the free
 # spare delay cell nearest it in series before its pin. Nothing is added: the delay cells are the spares' own.
@@ -445,6 +566,7 @@ puts $fh "reused  [join $reused]"
 puts $fh "dead    [join $dead_names]"
 puts $fh "diodes  [join $diodes]"
 puts $fh "delays  [join $hold_delays]"
+puts $fh "buffers [join $setup_buffers]"
 puts $fh "touched [join $touched]"
 puts $fh "endpoints [join [lsort -unique [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]]]"
 close $fh
