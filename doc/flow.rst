@@ -31,7 +31,8 @@ place         flow/place.tcl           timing- and routability-driven placement 
 reset_tree    flow/reset_tree.tcl      pixel reset buffering replaced by a designed tree,
                                        held dont-touch
 spares        flow/spares.tcl          spare cell groups on free sites (specification,
-                                       section 10.2), held dont-touch
+                                       section 10.2), supplies connected, then held
+                                       dont-touch
 scan          flow/scan.tcl            six chains stitched by placement, lockup latch,
                                        port buffers, electrical repair
 cts           flow/cts.tcl,            trunk, designed tree to the taps, stages below them,
@@ -157,7 +158,10 @@ Each repair round after detailed routing therefore first upsizes the driver
 of every net over a limit on the extracted wires, or puts a
 ``sg13g2_buf_8`` at it, with the 0.9 ns slew limit applied. The
 ``route_eco`` stage does the same after the repair rounds and routes the
-touched nets again, in two rounds.
+touched nets again, in its rounds. A net whose driver is already of size 8
+or 16 there gets a ``sg13g2_buf_8`` among its far loads instead, those
+beyond half the farthest load's distance from the driver (run 21: an SRAM
+data pin 0.05 ns over its slew limit behind a ``buf_8`` 840 um away).
 
 These repair sessions make placement estimates before they read the
 extraction over them. A net that a repair creates or changes then gets an
@@ -436,29 +440,60 @@ Stage             Script                   Work
 ================  =======================  ===================================================
 eco-metal-patch   flow/eco_patch.py,       the changed registers' cones cut as in the
                   flow/eco_bind.py         placement ECO, mapped to the spare types alone
-                                           (``SPARE_TYPES``), each gate bound to a free spare
-                                           of its type and each new register to a spare flop
-                                           on its clock gate
-eco-metal-route   flow/eco_metal.tcl       spares rewired, dead gates' inputs tied, hold
-                                           repaired with spare delay cells, changed nets
+                                           (``SPARE_TYPES``) for depth, each gate bound to a
+                                           free spare or freed gate of its function and each
+                                           new register to a spare flop on its clock gate
+eco-metal-route   flow/eco_metal.tcl       spares and freed gates rewired, dead gates'
+                                           inputs tied, setup repaired with free buffers,
+                                           hold with spare delay cells, changed nets
                                            routed again, antennas repaired with spare
                                            diodes, fill refilled where routes changed
 eco-metal-final   flow/eco_final.tcl,      fill cells kept as the base's, database, DEF,
                   flow/stream.py           netlist, SDF, extracted timing, GDS
 ================  =======================  ===================================================
 
-``eco_bind.py`` places every gate of the patch at the mean place of its
-drivers and loads, the base's pins and the other gates, and binds the gates
-of each type to that type's free spares, nearest pairs first and then by
-pairwise swaps while the sum of distances falls. The gates are then placed
-at their spares and bound again, three times. The binding, with each gate's
-distance and the register's pairing with its spare, is written to
-``build/eco_metal/patch/binding.txt``. A type that runs short stops the stage.
+The metal-only patch is cut as the placement ECO's is, but its cones are
+mapped to the spare types balanced for depth first (``&sopb`` ahead of
+``&nf``, ``SPARE_REMAP_SCRIPT``): on run 20's final database this gives 13
+levels of gates in place of 21, and 376 gates in place of 261. The spare
+plan stays derived from the area mapping (``ECO_REMAP_SCRIPT``), since a
+plan derived from the depth mapping broke the rotation sum stage at global
+route (run 21).
+
+``eco_bind.py`` first finds the base gates that the patch frees, back from
+the changed pins as ``eco_metal.tcl`` finds them: a net stays live while it
+has a port, a load outside the freed gates or a reader in the patch. These
+gates (275 in run 21) are the old cones, at the places where the old logic
+stood. Every gate of the patch is then bound to a free cell of its
+function: a spare of its unit's tiles or of the sparse grid, or a freed
+gate of at least its drive. Each gate is first placed at the mean place of
+its drivers and loads, the base's pins and the other gates, and the gates
+of each function are bound nearest pairs first and then by pairwise swaps
+while the sum of distances falls; the gates are then placed at their cells
+and bound again, three times. A last refinement moves a gate to another
+free cell, or swaps two gates of one function, while the patch nets'
+half-perimeter, weighted by the depth of the longest path through each
+net's driver, falls. The binding, with each gate's distance and the
+register's pairing with its spare, is written to
+``build/eco_metal/patch/binding.txt``. A function that runs short stops the
+stage.
 
 ``eco_metal.tcl`` stops if a cell was added, moved, removed or resized. A
-constant input goes to the nearest tie net with fewer than 8 loads. A gate
-left without loads keeps its place, its inputs go to tie nets, and its
-output net is taken away with any diode on it. Hold is read at both corners
+freed gate that the binding takes leaves its old nets first, and the stage
+stops if anything but freed gates or diodes still hangs on its output; the
+freed gates that the stage finds dead must then be exactly the binder's
+others. A constant input goes to the nearest tie net with fewer than 8
+loads. A gate left without loads keeps its place, its inputs go to tie
+nets, and its output net is taken away with any diode on it.
+
+Setup is then repaired on placement estimates with free buffers, since
+every spare has the smallest drive. While a patch endpoint is under +0.15
+ns, the heaviest net over 30 fF on its worst path, driven by a bound gate
+or by a base gate whose net the patch reads, gets the free buffer nearest
+its driver (a spare ``buf_2`` or ``buf_8``, or a freed buffer) within a
+third of the net's half-perimeter and 80 um. Behind a bound gate the buffer
+takes all the loads, behind a base gate only the patch's. A buffer that
+does not raise the endpoint's slack by 10 ps is taken out again. Hold is read at both corners
 on placement estimates before and after the patch: an endpoint that the
 patch takes under the 0.05 ns margin, or further under it than the base
 had it, gets the free spare delay cell nearest it in series before its

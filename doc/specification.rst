@@ -935,11 +935,19 @@ approval that comes after the base layers are on masks. The placement ECO
 serves an approval before that.
 
 The ECO stage works on the base revision's final database. The patch's
-cones are synthesised to the spare types, and each new gate is bound to the
-nearest free spare of its type, measured from its loads and drivers. A new
-register is bound to a spare flop on the clock gate that its RTL register
-has, and keeps the spare's instance name. Gates that the change leaves
-without loads stay in place, their inputs move to tie nets and they become
-spares. Only the changed nets are routed again, and the fill is refilled
-where their routes changed. No cell is added, moved or resized, so antenna
-violations are repaired with spare diodes and hold with spare delay cells.
+cones are synthesised to the spare types, balanced for depth, since a
+change of the sum stages' rounding rebuilds their adders, and an adder of
+the smallest cells must stay within the stage's 6.734 ns. The gates that
+the change leaves without loads are the old adders, at the places where
+they stood, and they serve the patch as spares do. Each new gate is bound
+to a free spare of its function in its own tile or the sparse grid, or to
+one of those freed gates of at least its drive, near its loads and
+drivers, with the deepest paths kept shortest. A new register is bound to
+a spare flop on the clock gate that its RTL register has, and keeps the
+spare's instance name. Freed gates that the patch does not take stay in
+place, their inputs move to tie nets and they become spares. Since every
+spare has the smallest drive, long nets of the patch's failing paths take
+free buffers (spare or freed). Only the changed nets are routed again, and
+the fill is refilled where their routes changed. No cell is added, moved or
+resized, so antenna violations are repaired with spare diodes and hold
+with spare delay cells.

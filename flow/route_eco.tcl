@@ -53,7 +53,59 @@ say "nets over a limit: [llength $violators] {[lrange $violators 0 19]}"
 set block [ord::get_db_block]
 set before [net_terminals]
 set masters [cell_masters]
-strengthen_nets $violators eco_buffer
+
+# A net whose driver is already a buf or inv of size 8 or 16 (a repair before strengthened it) gets a buf_8
+# among its far loads, those beyond half the farthest load's distance from the driver, which then takes
+# the long wire. Run 21: net11876, from a buf_8 at (714, 828) um to an SRAM data pin at (435, 268), kept
+# 0.643 ns of slew at the slow corner against the SRAM's 0.595 through three rounds of this stage.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set strong {}
+set weak {}
+foreach name $violators {
+  set net [$block findNet $name]
+  set driver ""
+  foreach it [$net getITerms] { if {[$it isOutputSignal]} { set driver $it } }
+  if {$driver ne "" && [$net getSigType] ne "CLOCK" && ![$net isDoNotTouch] &&
+      [regexp {^sg13g2_(buf|inv)_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
+    lappend strong [list $name $driver]
+  } else {
+    lappend weak $name
+  }
+}
+set repeaters 0
+foreach item $strong {
+  lassign $item name driver
+  lassign [centre_of [$driver getInst]] dx dy
+  set loads {}
+  set farthest 0.0
+  foreach it [[$block findNet $name] getITerms] {
+    if {![$it isInputSignal] || [[[$it getInst] getMaster] getName] eq $ANTENNA_DIODE} continue
+    lassign [centre_of [$it getInst]] x y
+    set d [expr {abs($x - $dx) + abs($y - $dy)}]
+    set farthest [expr {max($farthest, $d)}]
+    lappend loads [list $d $it $x $y]
+  }
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach item $loads {
+    lassign $item d it x y
+    if {$d <= $farthest / 2} continue
+    lappend pins [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {![llength $pins]} continue
+  set at [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+  while {[$block findInst eco_repeater_$repeaters] ne "NULL"} { incr repeaters }
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location $at -buffer_name eco_repeater_$repeaters
+  say "repeater eco_repeater_$repeaters on $name for [llength $pins] of [llength $loads] loads at ([format %.1f [lindex $at 0]] [format %.1f [lindex $at 1]]) um"
+  incr repeaters
+}
+strengthen_nets $weak eco_buffer
 
 # ---- setup misses left by the shift session's hold buffers or the last routing ----------------------------
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint

@@ -320,6 +320,7 @@ set groups [concat [lsearch -all -inline -regexp -index 0 $groups {_stage_\d+$}]
                    [lsearch -all -inline -not -regexp -index 0 $groups {_stage_\d+$}]]
 set stage_groups [llength [lsearch -all -regexp -index 0 $groups {_stage_\d+$}]]
 set spare_insts {}
+set held_insts {}
 set hold_flops {}
 set report {}
 set fh [open $out/spares.txt w]
@@ -393,7 +394,7 @@ foreach group $groups {
     $inst setOrient $orient
     $inst setLocation [to_dbu $x] [to_dbu $ry]
     $inst setPlacementStatus FIRM
-    if {$role ne "flop"} { $inst setDoNotTouch 1 }
+    if {$role ne "flop"} { lappend held_insts $inst }
     occupy $i $x $width
     set cx [expr {$x + $width / 2}]
     set cy [expr {$ry + $row_h / 2}]
@@ -409,7 +410,17 @@ foreach group $groups {
     $name $n $tx $ty [expr {hypot($sum_x / $n - $tx, $sum_y / $n - $ty)}] $farthest]
 }
 close $fh
+# Supplies first: global_connect passes over dont-touch cells, which run 21's sign-off found as 2,002
+# supply pins on no net, every logic spare's and tie's.
 global_connect
+set unsupplied {}
+foreach inst $spare_insts {
+  foreach it [$inst getITerms] {
+    if {[[$it getMTerm] getSigType] in {POWER GROUND} && [$it getNet] eq "NULL"} { lappend unsupplied [$inst getName]/[[$it getMTerm] getName] }
+  }
+}
+if {[llength $unsupplied]} { error "[llength $unsupplied] spare supply pins on no net: [lrange $unsupplied 0 9]" }
+foreach inst $held_insts { $inst setDoNotTouch 1 }
 
 # ---- report ------------------------------------------------------------------------------------------
 set by_master [dict create]

@@ -33,6 +33,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 18     056e51e     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
 19     34530a5     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
 20     7e41d85     14        route      43,091       -0.226     -0.424     +0.044    0      0            2,224,320 (54.2%)
+21     7e41d85     14        final      43,253       0.000      0.000      +0.053    0      0            2,224,320 (54.3%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -116,3 +117,6 @@ The records are:
 * ``run20_spares.rst``: the base with spare cells and the reset tree to
   detailed routing, the trials before it, and a first trial of the
   metal-only ECO on its routed database.
+* ``run21_metal_eco.rst``: run 20's base to its final database and its
+  sign-off, the metal-only ECO on it, the attempts at its timing on spares,
+  and a base trial with the spare plan of the depth mapping.

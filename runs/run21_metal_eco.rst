@@ -1,0 +1,139 @@
+===================================================
+Run 21: the metal-only ECO on a final base database
+===================================================
+
+Run 21 finishes run 20's base revision (spare cells and the reset tree) to
+its final database and builds the metal-only ECO revision on it. It is a
+set of development builds on eight threads (four for the metal-only
+stages) in clones of main, seeded with run 20's stages where their inputs
+are unchanged. It is not a release run, and none of its figures is signed
+off unless this record names the sign-off command's verdict.
+
+1. Base revision to its final database
+======================================
+
+Run 20's build (commit 7e41d85, whose flow files main's 45d2ad6 still
+shares up to the final stage) was taken on from its routed database. Its
+stages after routing, with setup at the slow corner and hold at the fast
+corner in func mode, are given in the following table. The sum-stage
+registers carry the 0.95 ns provision uncertainty up to ``route_eco``.
+
+==============  =================  ========  ===========  ===============
+Stage           Setup WNS / TNS    Hold      Cells        Utilization
+==============  =================  ========  ===========  ===============
+clock_balance   -0.165 / -0.195    +0.160    43,114       54.10%
+route_repair    0.000 / 0.000      +0.037    43,248       54.25%
+route_eco       0.000 / 0.000      +0.053    43,253       54.25%
+final           0.000 / 0.000      +0.053    43,253       54.25%
+==============  =================  ========  ===========  ===============
+
+The repairs after routing close the luma gain sum stage, which global
+route had left 0.084 ns short under the provision. ``make signoff`` on this
+build (section 5) passes the ``eco_provision`` step.
+
+2. First metal-only build
+=========================
+
+``make eco-metal`` at commit 7e41d85 on that final database bound 261 gates
+and the stage 7+D register (mean distance 46.3 um, largest 363.1 um), made
+275 gates spares, took 15 spare diodes and routed to 0 markers and 0
+antenna violations, with no cell added, moved or resized. Its patch
+endpoints missed setup by 9.353 ns at the slow corner on extracted wires
+(``eco_final``), all on the hue gain sum stage.
+
+The worst path runs from ``u_grade_hue_gain.term_7[22]`` through 20
+spare gates to ``u_grade_hue_gain.value[4]``. The binding had taken an
+``o21ai_1`` of the rotation tile (``spare_grade_rotation_3_22``, 351 um from
+its gate's place) and one of the sparse grid, each driving 300 to 500 um of
+wire at 1.6 to 1.9 ns a stage, because the hue gain tile's own ``o21ai_1``
+had run out. Inside the tile the 15 gates took 4.7 ns, about 0.3 ns each,
+so the restricted synthesis's depth alone used up the 5.5 ns that the
+stage has between the launching register's output and the capture.
+
+3. Attempts
+===========
+
+Each attempt was judged on the same final database by the metal-only
+stage up to routing, with placement estimates (``layer_rc.tcl``), at the
+worst patch endpoint.
+
+==  ===================================================  ==================
+#   Change                                               Worst endpoint
+==  ===================================================  ==================
+0   run 20's binder (first build, section 2)             -4.468 ns
+1   gates bound among their own unit's spares, the       -3.853 ns
+    grid's and the 275 base gates that the patch frees
+    (the old cones, at the places the old logic held):
+    130 gates bound to freed gates
+2   cones mapped for depth (``&sopb`` before ``&nf``):   -10.186 ns
+    13 levels in place of 21 and 376 gates in place of
+    261, ABC's delay 1.86 ns in place of 3.02 ns; the
+    hue gain tile ran out of ``nand2_1`` and ``nor2_1``
+3   binding refined by the depth-weighted wire length    -3.717 ns
+    of the patch's nets (360,338 to 249,348 um)
+4   setup repair with free buffers (spares and freed     -0.604 ns
+    buffers) on the heaviest net of each failing path
+5   as 4, base nets that the patch reads buffered for    -0.109 ns
+    the patch's loads too (15 buffers)
+6   as 5 with the area mapping of attempt 1              -0.282 ns
+==  ===================================================  ==================
+
+Attempt 2 needs more spares of two types than the tiles hold. The spare
+plan was therefore derived again from the depth mapping (377 gates, 1,300
+spares of 13,254 um2 in 44 groups, against 1,033 of 11,171 um2) and the base
+built again from placement. It reached global route at -1.421 ns under the
+provision on the rotation sum stage (-0.47 ns without it, against -0.084
+ns in run 20), because the rotation tile's six groups of 47 to 49 cells
+spread to 130 um from its operands, and the antenna repair then stopped
+with ``GRT-0183`` (heap underflow) on the clock net ``clk_shift_113040``.
+The base's spare plan was put back to run 20's, and the metal-only stage
+maps for depth while the freed gates make up the types that the tiles lack.
+Main's commit 45d2ad6 holds attempt 5 with the freed buffers' drive rule
+(a freed gate serves only a patch gate of at least its drive), a 30 fF
+threshold, and repair to +0.15 ns on estimates.
+
+4. Metal-only build at 45d2ad6
+==============================
+
+(filled in below)
+
+5. Sign-off of the base revision
+================================
+
+``make signoff`` (without ``RECORD``) ran in the clone of run 21's base at
+commit c9745ce, whose base stages are run 20's, on eight threads. The
+build and all 19 project steps of the base passed, ``eco_provision``
+included. The sign-off command gave SIGNOFF FAIL for ``sarez_scc``: 26
+passed, and four failed:
+
+* ``grid``: 2,002 supply pins on no net, the VDD and VSS of every logic
+  spare and spare tie (1,001 cells). The spares stage set them dont-touch
+  before its ``global_connect``, which passes over dont-touch cells (its
+  log held 1,000 ODB-0383 warnings before their limit). ``ir`` could not
+  count their current and stopped with an error. ``flow/spares.tcl`` now
+  connects the supplies first, sets the flags after, and stops if any
+  spare supply pin is left on no net; run on run 20's reset-tree database
+  it places the 1,033 cells with none left, and with the flags set first
+  it stops on the 2,002 pins.
+* ``electrical``: ``u_qual_sat.u_bank1.u_sram/A_DIN[18]`` has 0.643 ns of
+  slew at the slow corner against the SRAM's 0.595 ns (0.431 against 0.38
+  at the fast corner). Its net ``net11876`` runs from ``eco_buffer_013842``,
+  a ``buf_8`` at (714, 828) um that an earlier round of ``route_eco`` put
+  beside the driver, to the SRAM at (435, 268) and two cells near (826,
+  151) and (701, 147). Each round of ``route_eco`` listed it as still over
+  a limit after its fixes, since a driver of size 8 got nothing more.
+  ``flow/route_eco.tcl`` now puts a ``buf_8`` among such a net's far loads.
+  One round of the new stage on run 21's ``route_eco`` database put
+  ``eco_repeater_0`` at (724.6, 210.1) um for the three loads and took the
+  net off the list; the same round listed another net,
+  ``u_converter.gen_carry[5].luma_q[4]``, as over a limit after it (section
+  6).
+* ``record``: cell area 612,910 um2 and power 54.159 mW against release
+  1.1's recorded 599,500 um2 and 53.029 mW. The spares and the reset tree
+  add the area; the record is written anew by the release run's
+  ``RECORD=1``.
+
+Everything else passed: structure, equivalence, the bench, crossings,
+timing at every corner and mode, antenna, LVS and DRC among them. The
+placement ECO's part of the run was stopped before its sign-off, since it
+inherits the base's supply pins.

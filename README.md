@@ -97,8 +97,23 @@ given in `runs/run20_spares.rst` and the following points.
 * The `reset_tree` stage replaces the placement repair's buffering of the
   pixel reset with a designed tree under a 0.50 ns slew bound at the slow
   corner (specification, section 2.2.1).
-* `make eco-metal` binds the patch to the spares, and `make signoff` builds
-  and judges the three configurations.
+* `make eco-metal` binds the patch to the spares and to the base gates
+  that the patch frees (the old adders, where they stood), maps the cones
+  for depth, repairs setup with free buffers and hold with spare delay
+  cells, and `make signoff` builds and judges the three configurations.
+
+Run 21 (`runs/run21_metal_eco.rst`, development builds, not a release)
+took run 20's base to its final database (setup 0.000 ns with the 0.95 ns
+provision uncertainty, hold +0.053 ns) and ran the sign-off command on it.
+That run failed three items, which main now fixes in the flow but has not
+yet taken through a whole build: 2,002 supply pins of the logic spares and
+their ties were on no net (grid, ir), since global_connect passes over
+dont-touch cells, and one SRAM data pin had 0.643 ns of slew against 0.595
+at the slow corner (electrical). The first metal-only build on the final
+database missed setup on the hue gain sum stage by 9.353 ns, since the
+spare adder was 20 gates deep and bound across tiles; the binding, mapping
+and repair of commit 45d2ad6 bring the worst patch endpoint to about
+-0.1 ns on placement estimates (section 3 of the record).
 
 ## Targets
 
@@ -139,13 +154,12 @@ base since and has not been through a release run.
 
 Each miss stands in `signoff/pending` under the name of its step in `make
 signoff`, with its figure and cause. Release 1.1 has none. The list holds
-three rows for the work towards release 1.2: the metal-only revision has
-not been built on a final base database (`eco_metal_build`) nor judged by
-the sign-off command (`signoff_eco_metal`), and run 20's global route left
-the luma gain sum stage 0.084 ns short of the ECO provision before the
-repairs after routing (`eco_provision`). Main's base with the spares and
-the reset tree has not been through the sign-off command, and the
-placement ECO has not been rebuilt on it.
+four rows for the work towards release 1.2: the base with spares failed
+the sign-off command in run 21 on its spares' supply pins and one SRAM
+pin's slew (`signoff`), which the placement ECO inherits (`signoff_eco`);
+the metal-only revision's timing on spares is not yet closed
+(`eco_metal_build`), and it has not been judged by the sign-off command
+(`signoff_eco_metal`). Run 21's base passed the `eco_provision` step.
 
 The following weaknesses are known and are not misses of a target.
 
