@@ -486,18 +486,21 @@ others. A constant input goes to the nearest tie net with fewer than 8
 loads. A gate left without loads keeps its place, its inputs go to tie
 nets, and its output net is taken away with any diode on it.
 
-Setup is then repaired on placement estimates with free buffers, since
-every spare has the smallest drive. While a patch endpoint is under +0.15
+The changed nets are then routed globally, and the repairs read
+global-route estimates, whose routes go round the SRAMs: placement
+estimates run straight, and run 21's first build on them missed by 4 ns
+once routed, with patch nets of up to 0.37 pF. Setup is repaired with free
+buffers, since every spare has the smallest drive. While a patch endpoint is under +0.15
 ns, the heaviest net over 30 fF on its worst path, driven by a bound gate
 or by a base gate whose net the patch reads, gets the free buffer nearest
 its driver (a spare ``buf_2`` or ``buf_8``, or a freed buffer) within a
-third of the net's half-perimeter and 80 um. Behind a bound gate the buffer
+150 um, since a net round an SRAM is far longer than its box. Behind a bound gate the buffer
 takes all the loads, behind a base gate only the patch's. A buffer that
-does not raise the endpoint's slack by 10 ps is taken out again. Hold is read at both corners
-on placement estimates before and after the patch: an endpoint that the
-patch takes under the 0.05 ns margin, or further under it than the base
-had it, gets the free spare delay cell nearest it in series before its
-pin. The stage stops if no free delay cell is left. The checks of section 7 run
+does not raise the endpoint's slack by 10 ps is taken out again. Hold is
+read at both corners on the same estimates before and after the patch: a
+patch endpoint that the patch takes under the 0.05 ns margin, or further
+under it than the base had it, gets the free spare delay cell nearest it
+in series before its pin. The stage stops if no free delay cell is left. The checks of section 7 run
 on this revision with ``ECO_OUT=build/eco_metal ECO_FROM=eco-metal-final
 ECO_CELL_LIMIT=0`` and the base's scan order, and ``signoff run
 signoff/sarez_scc_eco_metal.toml`` judges it with placement and base

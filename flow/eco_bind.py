@@ -202,8 +202,26 @@ def mean(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
+# SRAM outlines (lower-left corner from the connectivity, the macro's size from its LEF), which wires go round.
+MACRO_SIZE = {"RM_IHPSG13_1P_256x32_c2_bm_bist": (416.64, 118.78)}
+MACROS = []
+
+
+def detour(a, b):
+    """Extra length of a wire from a to b that must go round an SRAM lying between them."""
+    extra = 0.0
+    for x0, y0, x1, y1 in MACROS:
+        lo_x, hi_x = min(a[0], b[0]), max(a[0], b[0])
+        lo_y, hi_y = min(a[1], b[1]), max(a[1], b[1])
+        if lo_y < y0 and hi_y > y1 and hi_x > x0 and lo_x < x1:
+            extra = max(extra, 2 * min(max(0.0, lo_x - x0), max(0.0, x1 - hi_x)))
+        if lo_x < x0 and hi_x > x1 and hi_y > y0 and lo_y < y1:
+            extra = max(extra, 2 * min(max(0.0, lo_y - y0), max(0.0, y1 - hi_y)))
+    return extra
+
+
 def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+    return abs(a[0] - b[0]) + abs(a[1] - b[1]) + detour(a, b)
 
 
 def assign(items, spares, places, spare_place):
@@ -240,6 +258,12 @@ def main():
 
     base = Base(args.connectivity)
     cells, registers, connects = read_patch(args.patch)
+    for name, cell in base.cells.items():
+        if cell["master"] in MACRO_SIZE:
+            width, height = MACRO_SIZE[cell["master"]]
+            MACROS.append((cell["x"], cell["y"], cell["x"] + width, cell["y"] + height))
+    if not MACROS:
+        sys.exit("eco_bind: no SRAM found in the connectivity")
 
     # A spare is free while its output is open: the grid's hold multiplexers drive their flops.
     spares = defaultdict(list)
@@ -437,12 +461,11 @@ def main():
         weight[key] = 1 + 9 * (max(crit[n] for n in gates) / deepest) ** 6
 
     def net_length(key, where):
-        xs, ys = [], []
-        for kind, item in pins_of[key]:
-            x, y = where[item] if kind == "gate" else item
-            xs.append(x)
-            ys.append(y)
-        return (max(xs) - min(xs) + max(ys) - min(ys)) * weight[key]
+        points = [where[item] if kind == "gate" else item for kind, item in pins_of[key]]
+        xs = [p[0] for p in points]
+        ys = [p[1] for p in points]
+        extra = max((detour(points[0], p) for p in points[1:]), default=0.0)
+        return (max(xs) - min(xs) + max(ys) - min(ys) + extra) * weight[key]
 
     where = {name: spare_place[spare] for name, spare in bound.items()}
     owner = {spare: name for name, spare in bound.items()}

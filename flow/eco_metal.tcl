@@ -42,19 +42,20 @@ remove_metal_fill
 set before [net_terminals]
 
 # ---- hold before the patch ---------------------------------------------------------------------------------
-# Endpoints under the hold margin, with their slack in ns, on placement estimates (the same estimate before and
-# after the patch, so that only the patch's own change counts).
+# Endpoints under the hold margin, with their slack in ns, on global-route estimates (the same estimate before
+# and after the patch, so that only the patch's own change counts). Placement estimates run straight: run 21's
+# patch nets read up to 0.37 pF extracted where they went round an SRAM, and about a fifth of that there.
 proc hold_short {} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set short [dict create]
   foreach end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $::HOLD_MARGIN] {
     dict set short [get_full_name [$end pin]] [list [expr {[$end slack] * 1e9}] [$end pin]]
   }
   return $short
 }
+global_route -start_incremental
 set base_hold_short [hold_short]
 say "hold: [dict size $base_hold_short] endpoints of the base under the [format %.3f $HOLD_MARGIN] ns margin on estimates"
-global_route -start_incremental
 
 # ---- the bound patch ---------------------------------------------------------------------------------------
 set bound_cells {}
@@ -281,15 +282,39 @@ if {$found ne [lsort $freed_cells]} {
   error "freed gates differ from eco_bind.py's: not found dead [lrange $missing 0 9], found dead besides [lrange $extra 0 9]"
 }
 
+# ---- global routes of the patch ---------------------------------------------------------------------------
+# Inside an incremental session a changed net has no route, and the estimate gives it its pins' capacitance
+# alone (run 21: +2.5 ns at the worst patch endpoint). So every edit below is made in a session of its own,
+# and the estimate is read once the session has ended and the router has routed the changed nets, detours
+# round the SRAMs included.
+proc routed_estimate {} {
+  global_route -end_incremental -allow_congestion
+  if {![grt::have_routes]} { error "no global routes to estimate on after the incremental route" }
+  estimate_parasitics -global_routing
+}
+proc touched_nets {before} {
+  set names {}
+  dict for {name terms} [net_terminals] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend names $name
+  }
+  return $names
+}
+say "nets changed by the patch: [llength [touched_nets $before]]"
+routed_estimate
+
 # ---- setup: free buffers on the patch's long nets ----------------------------------------------------------
-# The spares are of the smallest drive. On placement estimates, a patch endpoint whose setup slack is under
+# The spares are of the smallest drive. On global-route estimates, a patch endpoint whose setup slack is under
 # 0.15 ns has its worst path read: the heaviest net over 30 fF there that a bound gate drives, or a base gate whose
 # net the patch reads, gets a free buffer, a spare or a gate of the buf family that the patch freed, the one
-# nearest the driver and no further from it than a third of the net's half-perimeter (80 um at most). The
+# nearest the driver and no further from it than 150 um (a net round an SRAM is far longer than its box). The
 # buffer takes all the loads behind a bound gate, and only the patch's loads behind a base gate. A buffer that
 # does not raise the endpoint's slack by 10 ps is taken out again. Nothing is added or moved.
 set setup_cap_limit 30e-15
-set setup_target    0.15      ;# ns on placement estimates, for the routed wires' excess over them
+set setup_target    0.15      ;# ns on global-route estimates, for the routed wires' excess over them
 set setup_buffers {}
 set patch_drivers [concat [lmap inst $bound {$inst getName}] [lmap inst [dict values $registers] {$inst getName}]]
 set endpoint_names [lsort -unique [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]]
@@ -329,7 +354,6 @@ proc patch_loads {net} {
 }
 set tried {}
 for {set round 1} {$round <= 60} {incr round} {
-  estimate_parasitics -placement
   set failing {}
   foreach name $endpoint_names {
     set slack [endpoint_slack $name]
@@ -358,7 +382,7 @@ for {set round 1} {$round <= 60} {incr round} {
     lappend tried [$net getName]
     lassign [centre [$it getInst]] x y
     lassign [net_box $net] x0 y0 x1 y1
-    set reach [expr {min(80.0, (($x1 - $x0) + ($y1 - $y0)) / 3.0)}]
+    set reach 150.0
     set choice {}
     foreach buffer [free_buffers] {
       lassign [centre $buffer] bx by
@@ -368,6 +392,7 @@ for {set round 1} {$round <= 60} {incr round} {
     if {$choice eq ""} { say "setup: $name at [format %.3f $slack] ns: no free buffer within [format %.0f $reach] um of [[$it getInst] getName]"; continue }
     lassign $choice d buffer
     set buffer_name [$buffer getName]
+    global_route -start_incremental
     if {[string match spare_* $buffer_name]} { take_spare $buffer_name } else {
       $buffer setDoNotTouch 0
       foreach bit [$buffer getITerms] { if {[$bit isInputSignal] && [$bit getNet] ne "NULL"} { $bit disconnect } }
@@ -377,16 +402,18 @@ for {set round 1} {$round <= 60} {incr round} {
     move_loads $net $fresh $it $only
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $fresh
-    estimate_parasitics -placement
+    routed_estimate
     set after [endpoint_slack $name]
     if {$after < $slack + 0.010} {
       # No gain: the loads go back and the buffer is free again, its input tied.
+      global_route -start_incremental
       [$buffer findITerm X] disconnect
       [$buffer findITerm A] disconnect
       move_loads $fresh $net $it
       odb::dbNet_destroy $fresh
       lassign [centre $buffer] bx by
       [$buffer findITerm A] connect [tie_net any $bx $by]
+      routed_estimate
       say "setup: $name [format %.3f $slack] ns, [format %.0f [expr {$cap * 1e15}]] fF on [$net getName]: $buffer_name gave [format %.3f $after], taken out"
       continue
     }
@@ -398,13 +425,12 @@ for {set round 1} {$round <= 60} {incr round} {
   }
   if {!$done} break
 }
-estimate_parasitics -placement
 set worst [tcl::mathfunc::min {*}[lmap name $endpoint_names {endpoint_slack $name}]]
-say "setup: [llength $setup_buffers] free buffers taken, worst patch endpoint [format %.3f $worst] ns on placement estimates"
+say "setup: [llength $setup_buffers] free buffers taken, worst patch endpoint [format %.3f $worst] ns on global-route estimates"
 
 # ---- hold: spare delay cells -----------------------------------------------------------------------------------
-# An endpoint that the patch takes under the hold margin, or further under it than the base had it, gets the free
-# spare delay cell nearest it in series before its pin. Nothing is added: the delay cells are the spares' own.
+# A patch endpoint that the patch takes under the hold margin, or further under it than the base had it, gets the
+# free spare delay cell nearest it in series before its pin. Nothing is added: the delay cells are the spares' own.
 proc free_spares_of {master} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -417,8 +443,15 @@ proc free_spares_of {master} {
 }
 set hold_delays {}
 set hold_pins {}
-dict for {pin short} [hold_short] {
+set hold_now [hold_short]
+global_route -start_incremental
+# Only the patch's own endpoints count: the base's others read the same wires as before, and the estimate of
+# the first session (routes read back from the database's guides) sets them apart from the later ones by a few
+# ps (run 21: 45 base endpoints, SRAM addresses among them, would have taken every spare delay cell).
+set patch_pins [lmap name $endpoint_names {get_full_name [sta::find_pin $name]}]
+dict for {pin short} $hold_now {
   lassign $short slack sta_pin
+  if {$pin ni $patch_pins} continue
   if {[dict exists $base_hold_short $pin] && $slack >= [lindex [dict get $base_hold_short $pin] 0] - 0.005} continue
   set it [sta::sta_to_db_pin $sta_pin]
   if {$it eq "NULL" || $it eq ""} { error "hold endpoint $pin: no instance pin" }
@@ -443,6 +476,7 @@ dict for {pin short} [hold_short] {
   lappend hold_pins $pin
   say "hold: $pin at [format %.3f $slack] ns takes [$delay getName], [format %.1f $d] um away"
 }
+routed_estimate
 if {[llength $hold_pins]} {
   set after [hold_short]
   foreach pin $hold_pins {
@@ -465,14 +499,8 @@ if {[llength [$block getInsts]] != [dict size $base_cells]} { lappend changed "c
 if {[llength $changed]} { error "the metal-only ECO changed cells: [lrange $changed 0 9]" }
 
 # ---- route the touched nets again ----------------------------------------------------------------------------
-set touched {}
-dict for {name terms} [net_terminals] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend touched $name
-}
+global_route -start_incremental
+set touched [touched_nets $before]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in $touched} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -29,7 +29,7 @@ final           0.000 / 0.000      +0.053    43,253       54.25%
 
 The repairs after routing close the luma gain sum stage, which global
 route had left 0.084 ns short under the provision. ``make signoff`` on this
-build (section 5) passes the ``eco_provision`` step.
+build (section 6) passes the ``eco_provision`` step.
 
 2. First metal-only build
 =========================
@@ -95,9 +95,79 @@ threshold, and repair to +0.15 ns on estimates.
 4. Metal-only build at 45d2ad6
 ==============================
 
-(filled in below)
+``make eco-metal`` of commit 45d2ad6 on the same final database bound 376
+gates, 153 of them to freed gates, and the stage 7+D register; 122 freed
+gates were left dead as spares. The setup repair took 13 free buffers and
+left the worst patch endpoint at -0.129 ns on placement estimates; no hold
+delay cell was needed. The stage took 22 spare diodes and routed to 0
+markers and 0 antenna violations, with no cell added, moved or resized.
 
-5. Sign-off of the base revision
+On extracted wires the patch endpoints missed by 3.998 ns (TNS -37.714 ns),
+now on the rotation sum stage: ``u_grade_rotation.term_7[19]`` to
+``value[14]`` through ``spare_grade_rotation_3_15`` (2.6 ns) and the grid's
+``spare_grid_4_2_08`` (1.7 ns). The patch nets' extracted capacitance
+reached 0.37 pF at the slow corner (``eco_net_remap_306``, from a spare at
+(1232.6, 820.3) um above the rotation tile's lower SRAM to
+``value[0]`` at (1201.9, 669.1) um below it, 180 um apart), against tens of
+fF on placement estimates, which run straight across the SRAM. The flow's
+own repairs after routing read global-route estimates for this reason
+(flow notes, section 6). Commit 8cecb38's successor routes the changed nets
+globally before the repairs and makes both repairs read global-route
+estimates (section 5).
+
+5. Repairs on global-route estimates
+====================================
+
+Inside an incremental global-route session a net that an edit changed has
+no route, and ``estimate_parasitics -global_routing`` gives it its pins'
+capacitance alone: the stage's first version on global-route estimates
+read the worst patch endpoint at +2.466 ns with no repair, against -3.998
+ns once routed. A session of the router that had ended held the routes of
+the changed nets (a test on ``net11876``: 3.6 fF in the session, 125 fF
+after it ended). The stage now ends the incremental route after the patch
+and after every edit, reads the estimate there, and starts a new session
+for the next edit. The following attempts ran on run 21's final database
+up to routing, at the worst patch endpoint on global-route estimates.
+
+==  ===================================================  ==================
+#   Change                                               Worst endpoint
+==  ===================================================  ==================
+7   attempt 5 on global-route estimates, before repair   -8.358 ns
+    after repair (38 free buffers)                       -1.537 ns
+8   the binder's distances go round the SRAMs            -1.339 ns
+    (40 free buffers)
+9   a free buffer's reach 150 um from the driver         -0.603 ns
+    (39 free buffers)
+==  ===================================================  ==================
+
+The repair on global-route estimates first took the hold margin of 45
+base endpoints that the patch does not reach, SRAM addresses among them,
+since the first session's estimate (routes read back from the database's
+guides) sets them apart from the later ones by a few ps, and it ran out of
+delay cells. Hold now counts only the patch's own endpoints.
+
+After attempt 8 the worst path ends in ``_47131_``, a freed ``xor2_1``
+where the old adder stood, driving 0.296 pF round the rotation tile's lower
+SRAM to ``u_grade_rotation.value[5]``, with no free buffer within 73 um of
+it. The buffer's reach was then made 150 um whatever the net's box, since a
+net round an SRAM is far longer than its box (attempt 9: -0.603 ns, 39
+free buffers).
+
+After attempt 9 the worst path ends in ``spare_grade_rotation_1_30``, a
+spare ``xor2_1`` in the rotation tile's groups above its lower SRAM,
+driving 0.262 pF (2.7 ns) round the SRAM to ``u_grade_rotation.value[4]``,
+and every free buffer within 150 um of it is taken; the hue gain tile has
+the same case at ``value[6]`` and ``value[15]``. The tile groups lie among
+the operands above the lower SRAM and the ``value`` registers lie beside
+and below it, so each of a tile's 16 outputs crosses round the SRAM, and
+each such net needs a strong driver. The spare plan gives each tile group
+one ``buf_8`` (six a tile), sized on the placement ECO's six wire buffers.
+This is the cause that the next base must answer: a wire buffer for each
+output bit of each tile (16 a tile), placed where the outputs leave the
+groups. It is a change of the base's spare plan and was not built in run
+21.
+
+6. Sign-off of the base revision
 ================================
 
 ``make signoff`` (without ``RECORD``) ran in the clone of run 21's base at
@@ -127,7 +197,7 @@ passed, and four failed:
   ``eco_repeater_0`` at (724.6, 210.1) um for the three loads and took the
   net off the list; the same round listed another net,
   ``u_converter.gen_carry[5].luma_q[4]``, as over a limit after it (section
-  6).
+  7).
 * ``record``: cell area 612,910 um2 and power 54.159 mW against release
   1.1's recorded 599,500 um2 and 53.029 mW. The spares and the reset tree
   add the area; the record is written anew by the release run's
