@@ -486,3 +486,27 @@ P4     Dead gates' inputs go to the nearest tie net with room under the         
 P5     The spares stage reports every group with a cell beyond the 60 um         df36d9c
        searched first. ``make spare-inventory`` writes the inventory.
 =====  ========================================================================  ========
+
+The first builds of the metal-only revision on a final base (run 21) found
+the following. They are the project's own findings from those runs, not a
+reviewer's.
+
+=====  ========================================================================  ==============================
+Item   Finding and action                                                        Covering run
+=====  ========================================================================  ==============================
+R1     The spares' supply pins were on no net: the spares stage set the cells    signoff run of the base,
+       dont-touch before its ``global_connect``, which passes over such cells    ``grid`` and ``ir``
+       (2,002 pins; ``grid`` failed and ``ir`` could not count them). The
+       stage now connects them first and stops on any left on no net.
+R2     A spare adder of ``_1`` cells, 20 levels deep and bound across tiles,     ``eco_final`` of
+       missed the sum stage by 9.4 ns once routed. The cones are now mapped      ``make eco-metal``, the
+       for depth, the gates that the patch frees serve as spares, the binding    ``slack`` items of the
+       is refined on depth-weighted wire length with detours round the SRAMs,    metal-only sign-off
+       and setup is repaired with free buffers on global-route estimates.
+       Open: each tile's outputs cross round its lower SRAM to the ``value``
+       registers, and the spare plan's six wire buffers a tile are too few
+       (worst patch endpoint -0.603 ns on estimates).
+R3     An SRAM data pin kept 0.05 ns over its slew limit behind a ``buf_8``      signoff run of the base,
+       840 um away through every round of ``route_eco``. A strong driver's       ``electrical``
+       net now gets a ``buf_8`` among its far loads.
+=====  ========================================================================  ==============================

@@ -374,7 +374,10 @@ registers above its upper SRAM go around the macro, which placement
 estimates do not see. A net of more than 40 fF on such a path therefore gets
 a buffer beside its driver, first on global-route estimates and again on
 the extracted wires after the first detailed route, with the buffers held
-10 cells under ``ECO_CELL_LIMIT``. Antenna violations get the diodes of
+10 cells under ``ECO_CELL_LIMIT``. Any net that a new cell drives with
+more than 0.15 pF of wire gets one too, whatever its path's slack (run 21:
+a new cell drove 0.323 pF round an SRAM, over the kit's 300 fF limit, on a
+path with slack to spare). Antenna violations get the diodes of
 section 6, named ``eco_antenna_N``. Only violations that the base database
 lacks are repaired, because the base's
 own violations belong to its flow and their diodes would count against the

@@ -497,6 +497,10 @@ global_route -end_incremental -allow_congestion
 # came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop 10 cells short of the ECO's
 # limit, which leaves room for antenna diodes.
 set wire_limit 0.04
+# Any net that a new cell drives gets a buffer, whatever its path's slack, above this much wire: on run 21's
+# base with spares, eco_cell_121 drove 0.323 pF round the rotation tile's lower SRAM to value[0], over the
+# kit's 300 fF and 2.5 ns limits on a path with slack to spare.
+set electrical_wire_limit 0.15
 set sink_pins [lmap item $patch_connects {string cat [lindex $item 0]/[lindex $item 1]}]
 set buffered 0
 proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]] }
@@ -512,6 +516,15 @@ proc buffer_long_wires {} {
       if {[get_property $pin direction] ne "output"} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne "" && [wire_load $net] > $::wire_limit} { dict set long [get_full_name $net] $net }
+    }
+  }
+  foreach name $new_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach it [$inst getITerms] {
+      if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
+      set net [get_nets -quiet [list [[$it getNet] getName]]]
+      if {$net ne "" && [wire_load $net] > $::electrical_wire_limit} { dict set long [get_full_name $net] $net }
     }
   }
   global_route -start_incremental

@@ -207,3 +207,91 @@ Everything else passed: structure, equivalence, the bench, crossings,
 timing at every corner and mode, antenna, LVS and DRC among them. The
 placement ECO's part of the run was stopped before its sign-off, since it
 inherits the base's supply pins.
+
+7. Base rebuilt with the fixes
+==============================
+
+The base was built again at commit 8cecb38 from run 20's placement (the
+stages before ``spares`` are unchanged), on eight threads, with the spares'
+supplies connected and the repeater of ``route_eco``. The spares stage
+placed the same 1,033 cells with no supply pin left on no net. Every stage
+repeated run 20's figures up to ``route_repair`` (grt -0.084 / +0.051 ns,
+route_repair 0.000 / +0.037 ns). The first round of ``route_eco`` found
+``_26930_`` and ``net11876`` over a limit, put ``eco_repeater_0`` at
+(724.6, 210.1) um for the three far loads of ``net11876``, and left no net
+over a limit after it; the next two rounds found none. The final database
+has 43,251 cells at 54.25% and 0.000 / +0.053 ns.
+
+``signoff run signoff/sarez_scc.toml`` (eight cores, without ``--record``)
+on this build gave 29 passed and one failed, ``record``: cell area 612,860
+um2 and power 54.158 mW against release 1.1's recorded 599,500 um2 and
+53.029 mW, outside the record's tolerance, since the spares and the reset
+tree add 2.2% of cell area. ``grid`` (7 of 7), ``ir`` (2 of 2) and
+``electrical`` (19 of 19) now pass, and so do ``slack`` (42 of 42),
+``equiv``, ``structure``, ``lvs`` and ``drc``. The release run's
+``RECORD=1`` writes the new figures to the record, which is then not
+judged. The project's own steps were not run again on this build; on run
+20's stages (section 6) all 19 passed, and the two fixes change only the
+spares' supply pins and one net's buffering.
+
+8. Metal-only build on the rebuilt base
+=======================================
+
+``make eco-metal`` of commit 40c2bda on section 7's final database bound
+376 gates (139 to freed gates) and the stage 7+D register, took 34 free
+buffers and no delay cell, and reached -0.489 ns on global-route
+estimates. It took 20 spare diodes and routed to 0 markers and 0 antenna
+violations; the fill was redrawn in 1,431 tiles of 20 um. No cell was
+added, moved or resized. On extracted wires the patch endpoints miss by
+0.824 ns (22 endpoints, TNS -9.992 ns), against 9.353 ns in section 2.
+
+``signoff run signoff/sarez_scc_eco_metal.toml`` (four cores) on it gave
+the following, item by item, among others:
+
+* ``equiv`` passed (6 of 6): the patched RTL's netlist pairs with the
+  layout, the bound spare flop ``spare_grade_luma_gain_stage_7_01``
+  included (design review, M2).
+* ``frozen`` passed (9 of 9): ports, pins, pin order, outline, clock tree,
+  placement and base layers, TopMetal1 and its vias, against the base's
+  final database.
+* ``bench`` passed (15 of 15) on the layout's netlist, with the ECO bench's
+  lines separated by blanking (M1).
+* ``slack`` failed: setup -0.824 ns at the slow corner in func mode,
+  ``u_grade_rotation.term_7[9]`` to ``value[4]``.
+* ``electrical`` failed: 14 pins over the slew limit and 3 over the
+  capacitance limit at the slow corner, worst
+  ``spare_grade_rotation_2_30/X`` with 364.6 fF and 4.67 ns driving round
+  the rotation tile's lower SRAM to ``value[1]``.
+
+Both misses are section 5's cause: the rotation and hue gain outputs cross
+round their lower SRAMs behind spare cells of the smallest drive, with no
+free buffer left near them.
+
+The ECO revision's own checks of ``make signoff`` were run on this build
+one by one, with ``ECO_OUT=build/eco_metal ECO_FROM=eco-metal-final
+ECO_CELL_LIMIT=0`` and the base's scan order: ``eco-check`` passed (no cell
+added, removed or resized, at most 8 sinks on a leaf, supply wires as the
+base's, fill changed only within 32 um of the ECO's wires, latency 23
+cycles at every video output, the base's 23; design review, M4) and its
+selftest failed its damaged copies as it must; ``eco-scan-sim``,
+``eco-clock-check`` and ``eco-layout-check`` passed. The views comparison,
+the GDS layer check and the timing without fill were not run on it.
+
+9. Placement ECO on the rebuilt base
+====================================
+
+``make eco`` on section 7's final database met setup (patch endpoints
++0.443 ns, 0.000 / +0.053 ns overall), and ``signoff run
+signoff/sarez_scc_eco.toml`` gave 29 passed and two failed: ``record``
+(release 1.1's recorded area and power, as for the base) and
+``electrical``: ``eco_cell_121/X`` drove 0.323 pF round the rotation tile's
+lower SRAM to ``value[0]``, 4.15 ns of slew against 2.507 ns and 322.8 fF
+against 300 fF, on a path with slack to spare, which the ECO's long-wire
+buffering did not look at. ``flow/eco.tcl`` now gives any net that a new
+cell drives with more than 0.15 pF of wire a buffer whatever its path's
+slack. Built again with it, the ECO added 224 cells, 12 wire buffers on
+global-route estimates and 2 on extracted wires (worst patch endpoint
+-0.185 ns before them), and 2 diodes, 240 in all against the limit of 250,
+with no base cell moved; its patch endpoints end at +0.495 ns, and the
+sign-off command's ``electrical`` (19 of 19) and ``slack`` (42 of 42)
+passed.

@@ -103,17 +103,28 @@ given in `runs/run20_spares.rst` and the following points.
   cells, and `make signoff` builds and judges the three configurations.
 
 Run 21 (`runs/run21_metal_eco.rst`, development builds, not a release)
-took run 20's base to its final database (setup 0.000 ns with the 0.95 ns
-provision uncertainty, hold +0.053 ns) and ran the sign-off command on it.
-That run failed three items, which main now fixes in the flow but has not
-yet taken through a whole build: 2,002 supply pins of the logic spares and
-their ties were on no net (grid, ir), since global_connect passes over
-dont-touch cells, and one SRAM data pin had 0.643 ns of slew against 0.595
-at the slow corner (electrical). The first metal-only build on the final
-database missed setup on the hue gain sum stage by 9.353 ns, since the
-spare adder was 20 gates deep and bound across tiles; the binding, mapping
-and repair of commit 45d2ad6 bring the worst patch endpoint to about
--0.1 ns on placement estimates (section 3 of the record).
+took run 20's base to its final database and through the sign-off
+command, which found the spares' supply pins on no net (global_connect
+passes over dont-touch cells) and one SRAM data pin 0.05 ns over its slew
+limit. With both fixed in the flow (commit 8cecb38), the rebuilt base
+passed every item of the sign-off command but `record`, whose area and
+power are still release 1.1's recorded figures (the spares and the reset
+tree add 2.2% of cell area); a release run with `RECORD=1` writes them
+anew. On that base:
+
+* the metal-only revision binds the patch to the spares and to the old
+  adders' freed gates with nothing added, moved or resized, and its
+  sign-off passes `equiv` (the bound spare flop keeps its name and pairs),
+  `frozen` (placement and base layers) and `bench`, but misses setup by
+  0.824 ns and the slew and capacitance limits on the rotation tile's
+  outputs, which cross round the tile's lower SRAM behind spare cells of
+  the smallest drive with every free buffer near them used. The first
+  build missed by 9.353 ns; the record gives the attempts between. The
+  next base needs a wire buffer for each output bit of each tile in its
+  spare plan.
+* the placement ECO met setup but failed `electrical` on one new cell's
+  net round the same SRAM; `flow/eco.tcl` now buffers such nets
+  (section 9 of the record).
 
 ## Targets
 
@@ -154,12 +165,11 @@ base since and has not been through a release run.
 
 Each miss stands in `signoff/pending` under the name of its step in `make
 signoff`, with its figure and cause. Release 1.1 has none. The list holds
-four rows for the work towards release 1.2: the base with spares failed
-the sign-off command in run 21 on its spares' supply pins and one SRAM
-pin's slew (`signoff`), which the placement ECO inherits (`signoff_eco`);
-the metal-only revision's timing on spares is not yet closed
-(`eco_metal_build`), and it has not been judged by the sign-off command
-(`signoff_eco_metal`). Run 21's base passed the `eco_provision` step.
+four rows for the work towards release 1.2, from run 21: the base's
+`record` item (`signoff`), the placement ECO's electrical miss
+(`signoff_eco`), and the metal-only revision's setup and electrical misses
+(`eco_metal_build`, `signoff_eco_metal`). Run 21's base passed the
+`eco_provision` step.
 
 The following weaknesses are known and are not misses of a target.
 
