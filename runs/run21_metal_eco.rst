@@ -12,8 +12,8 @@ off unless this record names the sign-off command's verdict.
 1. Base revision to its final database
 ======================================
 
-Run 20's build (commit 7e41d85, whose flow files main's 45d2ad6 still
-shares up to the final stage) was taken on from its routed database. Its
+Run 20's build (commit 7e41d85, whose base stages main kept unchanged
+until commit 8cecb38) was taken on from its routed database. Its
 stages after routing, with setup at the slow corner and hold at the fast
 corner in func mode, are given in the following table. The sum-stage
 registers carry the 0.95 ns provision uncertainty up to ``route_eco``.
@@ -42,13 +42,13 @@ endpoints missed setup by 9.353 ns at the slow corner on extracted wires
 (``eco_final``), all on the hue gain sum stage.
 
 The worst path runs from ``u_grade_hue_gain.term_7[22]`` through 20
-spare gates to ``u_grade_hue_gain.value[4]``. The binding had taken an
-``o21ai_1`` of the rotation tile (``spare_grade_rotation_3_22``, 351 um from
-its gate's place) and one of the sparse grid, each driving 300 to 500 um of
-wire at 1.6 to 1.9 ns a stage, because the hue gain tile's own ``o21ai_1``
-had run out. Inside the tile the 15 gates took 4.7 ns, about 0.3 ns each,
-so the restricted synthesis's depth alone used up the 5.5 ns that the
-stage has between the launching register's output and the capture.
+spare gates to ``u_grade_hue_gain.value[4]``. The binding had given two of
+its gates an ``o21ai_1`` of the rotation tile (``spare_grade_rotation_3_22``,
+351 um from its gate's place) and one of the sparse grid, each driving 300
+to 500 um of wire at 1.6 to 1.9 ns a stage. On placement estimates the 15
+gates inside the tile took 4.7 ns, about 0.3 ns each, so the restricted
+synthesis's depth alone used up most of the 5.5 ns that the stage has
+between the launching register's output and the capture.
 
 3. Attempts
 ===========
@@ -108,12 +108,12 @@ now on the rotation sum stage: ``u_grade_rotation.term_7[19]`` to
 ``spare_grid_4_2_08`` (1.7 ns). The patch nets' extracted capacitance
 reached 0.37 pF at the slow corner (``eco_net_remap_306``, from a spare at
 (1232.6, 820.3) um above the rotation tile's lower SRAM to
-``value[0]`` at (1201.9, 669.1) um below it, 180 um apart), against tens of
-fF on placement estimates, which run straight across the SRAM. The flow's
+``value[0]`` at (1201.9, 669.1) um below it, 180 um apart); placement
+estimates run straight across the SRAM. The flow's
 own repairs after routing read global-route estimates for this reason
-(flow notes, section 6). Commit 8cecb38's successor routes the changed nets
-globally before the repairs and makes both repairs read global-route
-estimates (section 5).
+(flow notes, section 6). Commit 40c2bda routes the changed nets globally
+before the repairs and makes both repairs read global-route estimates
+(section 5).
 
 5. Repairs on global-route estimates
 ====================================
@@ -263,6 +263,12 @@ the following, item by item, among others:
   ``spare_grade_rotation_2_30/X`` with 364.6 fF and 4.67 ns driving round
   the rotation tile's lower SRAM to ``value[1]``.
 
+The run's verdict was SIGNOFF FAIL with 28 items passed, ``goals`` among
+them (10 of 10: no cell added or moved, latency 23 cycles), and three
+failed: ``slack`` and ``electrical`` as above, and ``record``, which has no
+row yet for this configuration (the release run's ``RECORD=1`` writes one).
+``lvs``, ``drc``, ``antenna`` and ``grid`` passed.
+
 Both misses are section 5's cause: the rotation and hue gain outputs cross
 round their lower SRAMs behind spare cells of the smallest drive, with no
 free buffer left near them.
@@ -292,6 +298,31 @@ cell drives with more than 0.15 pF of wire a buffer whatever its path's
 slack. Built again with it, the ECO added 224 cells, 12 wire buffers on
 global-route estimates and 2 on extracted wires (worst patch endpoint
 -0.185 ns before them), and 2 diodes, 240 in all against the limit of 250,
-with no base cell moved; its patch endpoints end at +0.495 ns, and the
-sign-off command's ``electrical`` (19 of 19) and ``slack`` (42 of 42)
-passed.
+with no base cell moved; its patch endpoints end at +0.495 ns. The sign-off
+command (``--out build/signoff/sarez_scc_eco_2``, four cores) gave 30
+passed and one failed, ``record``: cell area 612,740 um2, power 54.171 mW
+and the goal's 238 cells added or moved against release 1.1's recorded
+599,170 um2, 53.041 mW and 230. ``electrical`` (19 of 19), ``slack`` (42
+of 42), ``goals`` (10 of 10), ``frozen``, ``equiv``, ``lvs`` and ``drc``
+passed. The ECO's own checks of ``make signoff`` were not run on this
+build.
+
+10. Open after run 21
+=====================
+
+* No release run of 1.2. ``make signoff RECORD=1`` from a clean checkout
+  writes the three configurations' records; the base and the placement ECO
+  then have no known miss.
+* The metal-only revision misses setup by 0.824 ns and the slew and
+  capacitance limits on the rotation tile's outputs (section 8). The next
+  change is the base's spare plan: a wire buffer (``buf_8``) for each of
+  each tile's 16 output bits, placed where the outputs leave the groups
+  toward the ``value`` registers, built and judged at the metal-only stage
+  before a release run.
+* The metal-only revision's views comparison, GDS layer check and timing
+  without fill have not been run.
+* A first try at them here ran ``make gds-check`` and ``make views`` with
+  four threads on the base's build of eight, whose stage keys hold the
+  thread count, so both began to build the base again in the same folder
+  and were stopped at global route. The base's final database was not
+  touched; its earlier stages are stamped for four threads now.

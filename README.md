@@ -123,8 +123,10 @@ anew. On that base:
   next base needs a wire buffer for each output bit of each tile in its
   spare plan.
 * the placement ECO met setup but failed `electrical` on one new cell's
-  net round the same SRAM; `flow/eco.tcl` now buffers such nets
-  (section 9 of the record).
+  net round the same SRAM. `flow/eco.tcl` now buffers such nets; built
+  again with it (240 cells added against the limit of 250, patch
+  endpoints +0.495 ns), it passed every item of the sign-off command but
+  `record` (section 9 of the record).
 
 ## Targets
 
@@ -165,11 +167,11 @@ base since and has not been through a release run.
 
 Each miss stands in `signoff/pending` under the name of its step in `make
 signoff`, with its figure and cause. Release 1.1 has none. The list holds
-four rows for the work towards release 1.2, from run 21: the base's
-`record` item (`signoff`), the placement ECO's electrical miss
-(`signoff_eco`), and the metal-only revision's setup and electrical misses
-(`eco_metal_build`, `signoff_eco_metal`). Run 21's base passed the
-`eco_provision` step.
+four rows for the work towards release 1.2, from run 21: the `record`
+item of the base and of the placement ECO (`signoff`, `signoff_eco`),
+which a `RECORD=1` run rewrites, and the metal-only revision's setup and
+electrical misses (`eco_metal_build`, `signoff_eco_metal`). Run 21's base
+passed the `eco_provision` step.
 
 The following weaknesses are known and are not misses of a target.
 
