@@ -2,7 +2,7 @@
 
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 62000                      # twice the planned 31,000 cells
+cells = 31000                      # the planned 31,000 cells (the requirements, "Size")
 
 [limits]
 ir_drop_pct = 3.0
