@@ -3,7 +3,7 @@
 # ============================================================================
 set pix_period  6.734
 set ring_period 40.0
-# One pix_clk period bounds every crossing and pix_rst_n; ring_rst_n one ring_clk period (see below).
+# One pix_clk period bounds every crossing and pix_rst_n, ring_rst_n one ring_clk period (see below).
 set async_bound $pix_period
 
 # ---- clocks --------------------------------------------------------------------------------------
@@ -91,17 +91,17 @@ set_false_path -hold -from [get_clocks pix_clk]  -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks pix_clk]
 
 # ---- exceptions: asynchronous resets ---------------------------------------------------------------
-# pix_rst_n is asynchronous: it asserts the pix_clk reset synchroniser's flops directly and is
-# sampled by a plain bit synchroniser in the ring domain. Bound its delay by one pix_clk period so
-# that release reaches all those flops together; recovery is then met by the synchroniser.
-# The bound counts from the port's 25% budget (1.68 ns), leaving 5 ns inside the block.
+# pix_rst_n is asynchronous: in func mode it reaches only the first flop of the pix_clk reset
+# synchroniser and a plain bit synchroniser in the ring domain. Bound its delay by one pix_clk period,
+# as for the other crossings. The bound counts from the port's 25% budget (1.68 ns), leaving 5 ns
+# inside the block.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports pix_rst_n]
-# pix_rst_n is asynchronous: removal/hold against either clock is meaningless (the synchronisers re-time it).
+# pix_rst_n is asynchronous: hold against either clock is meaningless (the synchronisers re-time it).
 set_false_path -hold -from [get_ports pix_rst_n]
-# ring_rst_n is asynchronous into the ring_clk reset synchroniser, whose flops run at 40 ns: its
-# release must reach both of them within one ring_clk period, which also holds its 10 ns port budget.
+# ring_rst_n is asynchronous: in func mode it reaches only the first flop of the ring_clk reset
+# synchroniser. One ring_clk period bounds it, which also holds its 10 ns port budget.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n is asynchronous: removal/hold is meaningless, the reset synchroniser re-times its release.
+# ring_rst_n is asynchronous: hold is meaningless, the reset synchroniser re-times both edges.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # ---- exceptions: table read-back ------------------------------------------------------------------

@@ -372,14 +372,16 @@ of the scan flops, which the functional mode does not use.
 6. Resets
 =========
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in its domain. The reset pins are
+Each clock domain has its own active-low reset, which may be asserted and
+released at any time. A three-flop synchronizer in its domain samples it, so
+the block follows the pin three clock edges later, on both edges of the pin,
+and both clocks must run for the block to see a reset. The reset pins are
 given in the following table.
 
 ===========  ========  ===============================================================
 Pin          Domain    After release
 ===========  ========  ===============================================================
-pix_rst_n    pix_clk   the first pixel is accepted at most 3 ``pix_clk`` edges after
+pix_rst_n    pix_clk   the first pixel is accepted at the fourth ``pix_clk`` edge after
                        the rising edge of the pin, and passes in bypass
 ring_rst_n   ring_clk  the node executes and forwards nothing until it has sampled
                        ``ring_in_frame`` low

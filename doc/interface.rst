@@ -34,7 +34,9 @@ scan_in                    in     6       scan_clk    south
 scan_out                   out    6       scan_clk    south
 =========================  =====  ======  ==========  ==================================
 
-Every output is 0 while its domain is in reset. ``test_mode`` and ``scan_en``
+Every output is 0 while its domain's internal reset is asserted, from the
+third rising edge of the domain's clock after its reset port falls to the
+third rising edge after the port rises. ``test_mode`` and ``scan_en``
 are 0 in functional operation.
 
 2. Video
@@ -72,8 +74,8 @@ on blanking. Cycles with ``s_axis_tvalid`` low appear as cycles with
 ``m_axis_tlast`` are 0.
 
 After ``pix_rst_n`` is released the first pixel is accepted in the cycle after
-the pixel side's reset synchronizer has released, at most 3 ``pix_clk`` edges
-after the rising edge of ``pix_rst_n``. Pixels before that are dropped and
+the pixel side's reset synchronizer has released, at the fourth ``pix_clk``
+edge after the rising edge of ``pix_rst_n``. Pixels before that are dropped and
 never appear at the output.
 
 3. Register ring

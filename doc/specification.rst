@@ -51,9 +51,21 @@ late on cells and nets.
 2.2 Resets
 ----------
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through a two-flop reset synchronizer. The effect of each reset is given in the
-following table.
+Each domain has its own active-low reset. Its port is sampled by a three-flop
+reset synchronizer on the domain's own clock, so the internal reset asserts at
+the third rising edge of that clock after the port falls and releases at the
+third rising edge after it rises. Both edges of the internal reset therefore
+leave a flop just after a clock edge, and the reset reaches every register of
+the domain before the next edge. An early copy from the second stage asserts
+one cycle ahead of the internal reset and closes the command FIFO's write port,
+the read tag counter and the enables of the twelve SRAMs. These hold state
+without reset that a reset must never change: queued entries, the tags of
+queued reads and the tables. They therefore never load from a partly cleared
+unit, whatever the delay from the internal reset through the registers it
+clears, which static timing does not follow. The early copy
+also releases one cycle ahead, while the internal reset still holds every
+source of those enables at its reset value. The effect of each reset is given
+in the following table.
 
 ===================  ================================================================
 Reset                Clears
@@ -77,25 +89,26 @@ never reuse the tag of a read still queued.
 
 Pixels presented while ``pix_rst_n`` is asserted, or before its synchronizer
 has released the pixel side, are dropped. The ring node forwards nothing while
-``ring_rst_n`` is asserted. After ``ring_rst_n`` is released the node neither
+its internal reset is asserted. After ``ring_rst_n`` is released the node neither
 executes nor forwards any byte until it has sampled ``ring_in_frame`` low, so
 the tail of a frame that was cut by the reset is dropped.
 
 Every reset must be held for at least 8 ``ring_clk`` periods (320 ns) with
-both clocks running. This covers the two-flop synchronizers of both domains
-(at most 3 cycles of the slower clock) with margin. At power-up both resets
+both clocks running. This covers the synchronizers of both domains (at most 4
+cycles of the slower clock) with margin. At power-up both resets
 must be asserted together for at least that time, so that the FIFO pointers
 are cleared.
 
 2.2.1 Reset distribution
 ------------------------
 
-The pixel reset leaves its synchronizer at ``u_pix_reset.release_stage[1]``,
-passes the test-mode select (two NAND gates) and reaches the 139 ``RESET_B``
-pins of the pixel domain's ``sg13g2_sdfrbpq_1`` registers, and one logic
-input, through a designed buffer tree. Assertion is asynchronous. Release is
-timed against ``pix_clk`` as recovery and removal at every pin, and both must
-be met at the slow, typical and fast corners.
+The pixel reset leaves its synchronizer at ``u_pix_reset.sync_stage[2]``,
+passes the test-mode select and reaches the ``RESET_B`` pins of the pixel
+domain's registers, and one logic input, through a designed buffer tree.
+Release is timed against ``pix_clk`` as recovery and removal at every pin, and
+both must be met at the slow, typical and fast corners. Assertion leaves the
+same flop through the same tree, so its arrival is bounded by the same
+delays.
 
 The recovery time of the register grows with the transition at ``RESET_B``
 and its removal time falls. The kit's Liberty values are given in the

@@ -76,7 +76,7 @@ set DONT_USE_CELLS      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 
 # ---- reset tree ---------------------------------------------------------------------------------
 # Designed buffer tree of the pixel reset below its synchronizer (specification, Reset distribution).
-set RESET_TREE_SOURCE   {u_pix_reset.release_stage[1]$_DFF_PN0_/Q}
+set RESET_TREE_SOURCE   {u_pix_reset.sync_stage[2]$_DFF_P_/Q}
 set RESET_TREE_SINK_PIN RESET_B
 set RESET_TREE_PREFIX   reset_tree
 set RESET_TREE_CELLS    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
@@ -132,6 +132,7 @@ set SPARE_GRID_DELAYS   1
 
 # ---- scan ---------------------------------------------------------------------------------------
 set SCAN_CHAINS         6
+set SCAN_RESET_PORTS    {pix_rst_n ring_rst_n}
 set SCAN_IN_PORTS       {scan_in*}
 set SCAN_OUT_PORTS      {scan_out*}
 set SCAN_ENABLE_PORT    scan_en

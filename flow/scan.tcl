@@ -112,12 +112,13 @@ foreach d $domains {
   set reach($d) [reached_from $nets]
 }
 
+# The reset synchronizers sample their ports at D, and the test-mode select stands between a port and
+# any RESET_B pin.
 set reset_ports {}
-foreach inst $cells {
-  lassign [source_of [[$inst findITerm RESET_B] getNet]] kind name
-  if {$kind eq "port"} { lappend reset_ports $name }
+foreach port $SCAN_RESET_PORTS {
+  if {[$block findBTerm $port] eq "NULL"} { error "reset port $port not in the design" }
+  lappend reset_ports $port
 }
-set reset_ports [lsort -unique $reset_ports]
 
 # First stages: data from another domain, from a reset port, or a tied input released by a reset port.
 set avoid [dict create]

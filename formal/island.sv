@@ -27,6 +27,8 @@ module island (
 
   logic        pix_reset_n;
   logic        ring_reset_n;
+  logic        pix_early_reset_n;
+  logic        ring_early_reset_n;
   logic        pix_reset_seen;
   logic        fifo_write_enable;
   logic [44:0] fifo_write_data;
@@ -43,17 +45,19 @@ module island (
 
   // Resets with test_mode at 0
   reset_sync u_pix_reset (
-    .clk       (pix_clk),
-    .rst_n_in  (pix_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (pix_reset_n)
+    .clk             (pix_clk),
+    .rst_n_in        (pix_rst_n),
+    .test_mode       (1'b0),
+    .rst_n_out       (pix_reset_n),
+    .early_rst_n_out (pix_early_reset_n)
   );
 
   reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (ring_reset_n)
+    .clk             (ring_clk),
+    .rst_n_in        (ring_rst_n),
+    .test_mode       (1'b0),
+    .rst_n_out       (ring_reset_n),
+    .early_rst_n_out (ring_early_reset_n)
   );
 
   bit_sync #(
@@ -68,6 +72,7 @@ module island (
   ring_node u_ring_node (
     .ring_clk             (ring_clk),
     .ring_rst_n           (ring_reset_n),
+    .early_rst_n          (ring_early_reset_n),
     .ring_in_data         (ring_in_data),
     .ring_in_frame        (ring_in_frame),
     .ring_out_data        (ring_out_data),

@@ -71,6 +71,7 @@ module port_check (
   ring_node_mutant u_ring_node (
     .ring_clk             (ring_clk),
     .ring_rst_n           (u_island.ring_reset_n),
+    .early_rst_n          (u_island.ring_early_reset_n),
     .ring_in_data         (ring_in_data),
     .ring_in_frame        (ring_in_frame),
     .ring_out_data        (mutant_ring_out_data),

@@ -56,8 +56,7 @@ module command_fifo (
   // Clear, ring domain
   // --------------------------------------------------------------------------
 
-  // Register the condition before it is used. The ring reset asserts
-  // asynchronously, and every register the clear reaches must see one pulse.
+  // Both resets asserted
   always_ff @(posedge ring_clk) begin
     clear_condition <= ~ring_rst_n & pix_reset_seen;
   end

@@ -7,6 +7,7 @@ module curve_tile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        scan_en,
   input  logic        pixel_valid,
   input  logic [15:0] position,
@@ -71,10 +72,12 @@ module curve_tile #(
   // Live and shadow bank
   assign live_0    = ~live_bank;
   assign live_1    = live_bank;
-  assign enable_0  = live_0 ? pixel_valid : port_read | port_write;
-  assign enable_1  = live_1 ? pixel_valid : port_read | port_write;
-  assign write_0   = ~live_0 & port_write;
-  assign write_1   = ~live_1 & port_write;
+  // The early reset holds both macros idle while the clear reaches
+  // live_bank and the table port's requests at different times.
+  assign enable_0  = early_rst_n & (live_0 ? pixel_valid : port_read | port_write);
+  assign enable_1  = early_rst_n & (live_1 ? pixel_valid : port_read | port_write);
+  assign write_0   = early_rst_n & ~live_0 & port_write;
+  assign write_1   = early_rst_n & ~live_1 & port_write;
   assign address_0 = live_0 ? position[15:8] : port_address;
   assign address_1 = live_1 ? position[15:8] : port_address;
 

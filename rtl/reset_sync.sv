@@ -1,27 +1,30 @@
 // ============================================================================
-// reset_sync.sv : two-flop reset synchronizer with test bypass
+// reset_sync.sv : three-flop reset synchronizer with test bypass
 // ============================================================================
 
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic early_rst_n_out
 );
 
-  logic [1:0] release_stage;
+  logic [2:0] sync_stage;
 
-  // Asynchronous assert, synchronous release
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      release_stage <= 2'b00;
-    end else begin
-      release_stage <= {release_stage[0], 1'b1};
-    end
+  // Both edges of the port are sampled, so the clear leaves a flop just
+  // after a clock edge and settles before the next one. A clear that asserted
+  // straight from the port could reach a unit's registers on both sides of
+  // an edge and feed a mixed state to registers and macros without reset.
+  always_ff @(posedge clk) begin
+    sync_stage <= {sync_stage[1:0], rst_n_in};
   end
 
-  // Take the reset straight from the port in scan shift, so the tester
-  // controls it.
-  assign rst_n_out = test_mode ? rst_n_in : release_stage[1];
+  // The early copy asserts one cycle ahead of the clear. It closes the
+  // command FIFO's write port, the read tag counter and the SRAM enables
+  // while the clear spreads. It also releases one cycle ahead, while the
+  // clear still holds every source of those enables at its reset value.
+  assign rst_n_out       = test_mode ? rst_n_in : sync_stage[2];
+  assign early_rst_n_out = test_mode ? rst_n_in : sync_stage[1];
 
 endmodule

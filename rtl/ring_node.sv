@@ -5,6 +5,7 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        early_rst_n,
 
   // Ring
   input  logic [7:0]  ring_in_data,
@@ -366,7 +367,7 @@ module ring_node (
   assign pixel_blocked = pix_in_reset | clearing | frame_reset;
   assign entry_refused = entry_due & pixel_blocked;
   assign entry_dropped = entry_due & ~pixel_blocked & full;
-  assign write_enable  = entry_due & ~pixel_blocked & ~full;
+  assign write_enable  = entry_due & ~pixel_blocked & ~full & early_rst_n;
 
   assign entry_tag = read_tag + 3'd1;
 

@@ -42,15 +42,18 @@ module sarez_scc #(
   // Clocks and resets
   // --------------------------------------------------------------------------
   logic pix_reset_n;
+  logic pix_early_reset_n;
   logic ring_clock;
   logic ring_reset_n;
+  logic ring_early_reset_n;
   logic pix_reset_seen;
 
   reset_sync u_pix_reset (
-    .clk       (pix_clk),
-    .rst_n_in  (pix_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (pix_reset_n)
+    .clk             (pix_clk),
+    .rst_n_in        (pix_rst_n),
+    .test_mode       (test_mode),
+    .rst_n_out       (pix_reset_n),
+    .early_rst_n_out (pix_early_reset_n)
   );
 
   clock_mux u_ring_clock (
@@ -61,10 +64,11 @@ module sarez_scc #(
   );
 
   reset_sync u_ring_reset (
-    .clk       (ring_clock),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_reset_n)
+    .clk             (ring_clock),
+    .rst_n_in        (ring_rst_n),
+    .test_mode       (test_mode),
+    .rst_n_out       (ring_reset_n),
+    .early_rst_n_out (ring_early_reset_n)
   );
 
   bit_sync #(
@@ -188,6 +192,7 @@ module sarez_scc #(
   ring_node u_ring_node (
     .ring_clk             (ring_clock),
     .ring_rst_n           (ring_reset_n),
+    .early_rst_n          (ring_early_reset_n),
     .ring_in_data         (ring_in_data),
     .ring_in_frame        (ring_in_frame),
     .ring_out_data        (ring_out_data),
@@ -261,6 +266,7 @@ module sarez_scc #(
   ) u_qual_hue (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
@@ -278,6 +284,7 @@ module sarez_scc #(
   ) u_qual_sat (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (saturation_position),
@@ -295,6 +302,7 @@ module sarez_scc #(
   ) u_qual_luma (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (luma_position),
@@ -312,6 +320,7 @@ module sarez_scc #(
   ) u_grade_rotation (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
@@ -329,6 +338,7 @@ module sarez_scc #(
   ) u_grade_hue_gain (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (hue_position),
@@ -346,6 +356,7 @@ module sarez_scc #(
   ) u_grade_luma_gain (
     .clk             (pix_clk),
     .rst_n           (pix_reset_n),
+    .early_rst_n     (pix_early_reset_n),
     .scan_en         (scan_en),
     .pixel_valid     (stage_valid[ADDRESS_STAGE]),
     .position        (luma_position),

@@ -51,16 +51,16 @@ reason = "test_mode routes each reset port straight to its domain, and both rese
 [[crossing]]
 scheme = "reset"
 from   = ["pix_rst_n"]
-to     = ["u_pix_reset.release_stage"]
+to     = ["u_pix_reset.sync_stage"]
 modes  = ["func"]
-reason = "asynchronous pixel reset, asserted at once and released through the two-flop reset synchronizer"
+reason = "asynchronous pixel reset, sampled on both edges by the three-flop reset synchronizer, whose last stage is the internal reset and whose second stage the early copy"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.release_stage"]
+to     = ["u_ring_reset.sync_stage"]
 modes  = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through the two-flop reset synchronizer"
+reason = "asynchronous ring reset, sampled on both edges by the three-flop reset synchronizer, whose last stage is the internal reset and whose second stage the early copy"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
 # ============================================================================
 # placeholder_inverted.sed : edit of ring_node.sv, last placeholder term inverted
 # ============================================================================
-419s/= placeholder \&/= ~placeholder \&/
+/assign last_placeholder /s/= placeholder \&/= ~placeholder \&/

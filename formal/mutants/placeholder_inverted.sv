@@ -260,10 +260,19 @@ module lemmas;
     if (!port_check.pix_rst_n && port_check.pix_reset_edges >= 4'd4) begin
       assert (original_bits[4:2] == 3'b000 && mutant_bits[4:2] == 3'b000);
     end
-    if (!port_check.ring_rst_n && port_check.ring_reset_edges >= 4'd3) begin
+    if (!port_check.ring_rst_n && port_check.ring_reset_edges >= 4'd4) begin
       assert (original_bits[1:0] == 2'b00 && mutant_bits[1:0] == 2'b00);
     end
     if (original_bits[5]) assert (mutant_bits[5]);
+  end
+
+  // Reset synchronizers against the counted edges. Between two ring edges
+  // fall at least 5 pixel edges.
+  always_comb begin
+    if (!port_check.ring_rst_n && port_check.ring_reset_edges >= 4'd1) assert (!u_island.u_ring_reset.sync_stage[0]);
+    if (!port_check.ring_rst_n && port_check.ring_reset_edges >= 4'd2) assert (!u_island.u_ring_reset.sync_stage[1]);
+    if (!port_check.ring_rst_n && port_check.ring_reset_edges >= 4'd3) assert (!u_island.u_ring_reset.sync_stage[2]);
+    if (!port_check.pix_rst_n && port_check.pix_reset_edges >= 4'd2) assert (u_island.u_pix_reset.sync_stage == 3'b000);
   end
 
   // The late handshake ends before the next frame can queue a read.

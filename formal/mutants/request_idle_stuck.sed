@@ -1,4 +1,4 @@
 # ============================================================================
 # request_idle_stuck.sed : edit of table_port.sv, request stuck at 0 when idle
 # ============================================================================
-84s/~response_request \&/~1'b0 \&/
+/assign handshake_idle /s/~response_request \&/~1'b0 \&/
