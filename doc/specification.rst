@@ -894,9 +894,10 @@ following table.
 Item                       Plan
 =========================  ==================================================
 Tile groups                1.5 times each type of the tile's count, at most
-                           35 logic spares a group, each with one ``buf_8``
-                           for long wires (13 in all, against the 6 wire
-                           buffers of the placement ECO)
+                           35 logic spares a group, each with four ``buf_8``
+                           for long wires (52 in all, at least one for each
+                           of a tile's 16 output bits, which cross round its
+                           lower SRAM to the ``value`` registers)
 Stage flops                2 on the stage 7+D gate and 2 on the stage 8+D
                            gate of each tile, in groups of their own centred
                            on the registers of that gate, so that their

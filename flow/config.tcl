@@ -112,7 +112,9 @@ set SPARE_GROUP_CELLS   35        ;# logic spares at most in one group of a tile
 set SPARE_FLOP          sg13g2_sdfrbpq_1
 set SPARE_FLOPS_PER_GATE 2        ;# in each grading tile, under each clock gate that the patch touches
 set SPARE_WIRE_BUFFER   sg13g2_buf_8
-set SPARE_WIRE_BUFFERS  1         ;# in every tile group, 4 or 5 a tile: over 1.5 times the 6 wire buffers of the placement ECO
+# A tile's outputs cross round its lower SRAM from the groups to its value registers, so every group
+# holds 4 wire buffers, at least one for each of the 16 output bits of a tile.
+set SPARE_WIRE_BUFFERS  4         ;# in every tile group, 16 to 20 a tile
 # A grading channel admits its tile's spares while its density at placement, with them, stays within this:
 # the channels grew 8.1 to 9.7 points from placement to the routed layout in run 19, and 60% is the limit.
 set SPARE_CHANNEL_LIMIT 0.47
