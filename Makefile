@@ -136,6 +136,44 @@ xcheck-fails-without-reset:
 	@if vvp -n $(BUILD)/xcheck/xcheck.vvp +skip_reset | tail -n 3 | grep -q '^XCHECK FAIL'; then \
 	  echo "xcheck fails without reset: good"; else echo "xcheck passed without reset"; exit 1; fi
 
+# Reset assertion against clock edges with a skewed reset tree. RTL_DIR takes
+# another copy of the RTL, with the file names of RTL_FILES.
+RTL_DIR         ?= rtl
+UNMENDED_COMMIT ?= 75a44dc
+RESET_RACE_OUT  ?= $(BUILD)/reset_race
+RESET_RACE_RTL   = $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES)))
+UNMENDED_RTL    := $(BUILD)/reset_race/unmended_rtl
+
+.PHONY: reset-race reset-race-selftest
+reset-race: rtl-check
+	@mkdir -p $(RESET_RACE_OUT)
+	@iverilog -g2012 -DFUNCTIONAL -o $(RESET_RACE_OUT)/reset_race.vvp -s reset_race_tb \
+	  tb/reset_race_tb.sv $(RESET_RACE_RTL) $(KIT_MODELS) 2> $(RESET_RACE_OUT)/compile.log \
+	  || { cat $(RESET_RACE_OUT)/compile.log; echo "RESET RACE FAIL compile"; exit 1; }
+	@vvp -n $(RESET_RACE_OUT)/reset_race.vvp > $(RESET_RACE_OUT)/log 2>&1 || true
+	@grep -v '\$$finish called' $(RESET_RACE_OUT)/log | tee $(RESET_RACE_OUT)/report
+	@tail -n 1 $(RESET_RACE_OUT)/report | grep -q '^RESET RACE PASS$$'
+
+# The bench on the RTL of UNMENDED_COMMIT, whose reset asserts straight from
+# the pin, must fail its cases; this target then passes.
+reset-race-selftest:
+	@git rev-parse -q --verify '$(UNMENDED_COMMIT)^{commit}' > /dev/null \
+	  || { echo "commit $(UNMENDED_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(UNMENDED_RTL) $(RESET_RACE_OUT)/unmended
+	@mkdir -p $(UNMENDED_RTL) $(RESET_RACE_OUT)/unmended
+	@git show '$(UNMENDED_COMMIT):design.json' > $(RESET_RACE_OUT)/unmended/design.json
+	@files=$$(python3 -c 'import json,os,sys; print(" ".join(os.path.basename(f) for f in json.load(open(sys.argv[1]))["files"]))' \
+	          $(RESET_RACE_OUT)/unmended/design.json) || exit 1; \
+	for f in $$files; do git show '$(UNMENDED_COMMIT):rtl/'$$f > $(UNMENDED_RTL)/$$f || exit 1; done; \
+	if $(MAKE) --no-print-directory reset-race RTL_DIR=$(UNMENDED_RTL) RTL_FILES="$$files" \
+	     RESET_RACE_OUT=$(RESET_RACE_OUT)/unmended > $(RESET_RACE_OUT)/unmended/make.log 2>&1; then \
+	  echo "the reset race bench passes on the RTL of $(UNMENDED_COMMIT)"; exit 1; \
+	elif tail -n 1 $(RESET_RACE_OUT)/unmended/report | grep -q '^RESET RACE FAIL$$' \
+	     && grep -q '^CASE .* : FAIL, [0-9]* errors' $(RESET_RACE_OUT)/unmended/report; then \
+	  grep -E '^(CASE .* : FAIL|SWEEP|RESET RACE)' $(RESET_RACE_OUT)/unmended/report; \
+	  echo "the reset race bench fails on the RTL of $(UNMENDED_COMMIT): good"; \
+	else cat $(RESET_RACE_OUT)/unmended/make.log; exit 1; fi
+
 # Port equivalence of a mutant that no test can reach, at the specified clocks,
 # and the same proof on a mutant that changes the ports, which must fail. Then the
 # hold of the table read-back's selects over two edges (the SDC's multicycle paths),

@@ -175,6 +175,17 @@ passed the `eco_provision` step.
 
 The following weaknesses are known and are not misses of a target.
 
+* Both internal resets assert asynchronously, straight from the pins. When
+  the clear reaches part of a unit just before a clock edge and the rest
+  just after it, the registers without reset that load at that edge take a
+  mix: `make reset-race` fails 17 of its 339 cases. A ring reset 0.3 ns
+  before the edge that queues a knot writes it to curve 0 knot 0, or with
+  its last byte cleared, a table read goes to curve 0 knot 0 and a commit
+  carries CONTROL's reset value. A pixel reset 0.3 ns before the macro's write edge
+  writes the knot into the bank that was live, and the same reset before
+  the other edges of the write moves the macros' enables inside their setup
+  and hold windows.
+
 * The fill is extracted as grounded metal, the upper bound of what floating
   fill adds, and timed without fill as the lower bound. No extractor here
   takes it as floating.
@@ -216,7 +227,7 @@ The following weaknesses are known and are not misses of a target.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, four-state reset check |
+| `tb/` | top-level testbench, four-state reset check, reset race bench |
 | `model/` | bit-exact reference model, its self-checks and the vector generator |
 | `tests/cases/` | vector cases written by `model/gen_cases.py` |
 | `eco/` | ECO revision: patches of the RTL and bench, and the make rules that apply them |
@@ -251,6 +262,18 @@ four-state reset check, the flow through placement with its checks (unconstraine
 constraints, macro legality, supply connection, floorplan targets), and
 `signoff run --early` on the placed database, and ends with a pass and fail
 count.
+
+`make reset-race` runs the reset race bench (`tb/reset_race_tb.sv`, Icarus,
+about 50 s). It asserts `ring_rst_n` in each cycle of a table write, a table
+read, a commit and a reset acknowledge, and `pix_rst_n` in each cycle of a
+table write's execution, 0.3 ns before each clock edge and mid-cycle, with
+a reset tree in which a chosen group of registers clears 0.6 ns before the
+rest of its domain. It checks the entries that the table port executes, all
+twelve macros' words, the setup and hold of the macro pins, the read tag and
+a read-back after each table read. `RTL_DIR=` gives it another copy of the
+RTL. `make reset-race-selftest` runs it on the RTL of `UNMENDED_COMMIT`
+(75a44dc) and passes when it fails there. Neither is part of `make ci`,
+because the bench fails on the RTL of this commit (below).
 
 ## Sign-off
 
