@@ -139,7 +139,6 @@ xcheck-fails-without-reset:
 # Reset assertion against clock edges with a skewed reset tree. RTL_DIR takes
 # another copy of the RTL, with the file names of RTL_FILES.
 RTL_DIR         ?= rtl
-UNMENDED_COMMIT ?= 75a44dc
 RESET_RACE_OUT  ?= $(BUILD)/reset_race
 RESET_RACE_RTL   = $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES)))
 UNMENDED_RTL    := $(BUILD)/reset_race/unmended_rtl
@@ -154,24 +153,22 @@ reset-race: rtl-check
 	@grep -v '\$$finish called' $(RESET_RACE_OUT)/log | tee $(RESET_RACE_OUT)/report
 	@tail -n 1 $(RESET_RACE_OUT)/report | grep -q '^RESET RACE PASS$$'
 
-# The bench on the RTL of UNMENDED_COMMIT, whose reset asserts straight from
-# the pin, must fail its cases; this target then passes.
+# The bench on a copy of the RTL with the reset mend taken out again
+# (tb/reset_mend.patch, applied in reverse), whose resets assert straight from
+# the pins, must fail its cases; this target then passes.
 reset-race-selftest:
-	@git rev-parse -q --verify '$(UNMENDED_COMMIT)^{commit}' > /dev/null \
-	  || { echo "commit $(UNMENDED_COMMIT) is not in this clone"; exit 1; }
 	@rm -rf $(UNMENDED_RTL) $(RESET_RACE_OUT)/unmended
-	@mkdir -p $(UNMENDED_RTL) $(RESET_RACE_OUT)/unmended
-	@git show '$(UNMENDED_COMMIT):design.json' > $(RESET_RACE_OUT)/unmended/design.json
-	@files=$$(python3 -c 'import json,os,sys; print(" ".join(os.path.basename(f) for f in json.load(open(sys.argv[1]))["files"]))' \
-	          $(RESET_RACE_OUT)/unmended/design.json) || exit 1; \
-	for f in $$files; do git show '$(UNMENDED_COMMIT):rtl/'$$f > $(UNMENDED_RTL)/$$f || exit 1; done; \
-	if $(MAKE) --no-print-directory reset-race RTL_DIR=$(UNMENDED_RTL) RTL_FILES="$$files" \
+	@mkdir -p $(RESET_RACE_OUT)/unmended
+	@cp -r rtl $(UNMENDED_RTL)
+	@patch -s -R -p2 -d $(UNMENDED_RTL) < tb/reset_mend.patch \
+	  || { echo "tb/reset_mend.patch does not take out of the RTL"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-race RTL_DIR=$(UNMENDED_RTL) \
 	     RESET_RACE_OUT=$(RESET_RACE_OUT)/unmended > $(RESET_RACE_OUT)/unmended/make.log 2>&1; then \
-	  echo "the reset race bench passes on the RTL of $(UNMENDED_COMMIT)"; exit 1; \
+	  echo "the reset race bench passes on the unmended RTL"; exit 1; \
 	elif tail -n 1 $(RESET_RACE_OUT)/unmended/report | grep -q '^RESET RACE FAIL$$' \
 	     && grep -q '^CASE .* : FAIL, [0-9]* errors' $(RESET_RACE_OUT)/unmended/report; then \
 	  grep -E '^(CASE .* : FAIL|SWEEP|RESET RACE)' $(RESET_RACE_OUT)/unmended/report; \
-	  echo "the reset race bench fails on the RTL of $(UNMENDED_COMMIT): good"; \
+	  echo "the reset race bench fails on the unmended RTL: good"; \
 	else cat $(RESET_RACE_OUT)/unmended/make.log; exit 1; fi
 
 # Port equivalence of a mutant that no test can reach, at the specified clocks,

@@ -38,6 +38,8 @@ step eco_bench_fails_on_base_rtl make --no-print-directory eco-bench-selftest TH
 step mutant_port_proofs make --no-print-directory formal
 step reset_xcheck      make --no-print-directory xcheck
 step xcheck_fails_without_reset make --no-print-directory xcheck-fails-without-reset
+step reset_race        make --no-print-directory reset-race
+step reset_race_fails_unmended make --no-print-directory reset-race-selftest
 step flow              make --no-print-directory ci-flow THREADS="$threads"
 step floorplan_check_fails_on_bad_input make --no-print-directory check-floorplan-selftest
 step signoff_early     signoff run signoff/sarez_scc.toml -j "$threads" --early build/place/sarez_scc.odb --out build/signoff/ci-early

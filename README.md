@@ -175,16 +175,13 @@ passed the `eco_provision` step.
 
 The following weaknesses are known and are not misses of a target.
 
-* Both internal resets assert asynchronously, straight from the pins. When
-  the clear reaches part of a unit just before a clock edge and the rest
-  just after it, the registers without reset that load at that edge take a
-  mix: `make reset-race` fails 17 of its 339 cases. A ring reset 0.3 ns
-  before the edge that queues a knot writes it to curve 0 knot 0, or with
-  its last byte cleared, a table read goes to curve 0 knot 0 and a commit
-  carries CONTROL's reset value. A pixel reset 0.3 ns before the macro's write edge
-  writes the knot into the bank that was live, and the same reset before
-  the other edges of the write moves the macros' enables inside their setup
-  and hold windows.
+* The reset race bench models the reset tree's skew as 0.6 ns, less than a
+  period, and clears whole registers at once. It therefore tells a design
+  whose resets assert straight from the pins from one whose resets assert
+  on a clock edge, but not whether the early reset closes the FIFO write,
+  the tag counter and the SRAM enables: a variant without the early reset
+  also passed its 339 cases. Neither both resets together nor a register
+  caught between two values is exercised.
 
 * The fill is extracted as grounded metal, the upper bound of what floating
   fill adds, and timed without fill as the lower bound. No extractor here
@@ -271,9 +268,9 @@ a reset tree in which a chosen group of registers clears 0.6 ns before the
 rest of its domain. It checks the entries that the table port executes, all
 twelve macros' words, the setup and hold of the macro pins, the read tag and
 a read-back after each table read. `RTL_DIR=` gives it another copy of the
-RTL. `make reset-race-selftest` runs it on the RTL of `UNMENDED_COMMIT`
-(75a44dc) and passes when it fails there. Neither is part of `make ci`,
-because the bench fails on the RTL of this commit (below).
+RTL. `make reset-race-selftest` runs it on a copy of the RTL with the reset
+mend taken out again (`tb/reset_mend.patch`, applied in reverse) and passes
+when it fails there (17 of 339 cases at commit 8072c5e). Both are CI steps.
 
 ## Sign-off
 
