@@ -292,10 +292,33 @@ module sarez_scc_tb;
     return reference_output(pixel, pixel_control, words);
   endfunction
 
-  // Start the output checks in reset at its second sample, so that a reset
-  // driven on a sampling edge cannot race the design.
-  bit          pix_reset_sampled  = 1'b1;
-  bit          ring_reset_sampled = 1'b1;
+  // Internal resets as the specification times them: each asserts at the
+  // third rising edge of its domain's clock after the port falls and releases
+  // at the third after it rises. The edge monitors shift the ports in. Both
+  // start released, since the outputs are not defined before the power-up
+  // pulse reaches its third edge.
+  logic [2:0]  pix_reset_samples  = 3'b111;
+  logic [2:0]  ring_reset_samples = 3'b111;
+  bit          pix_in_reset       = 1'b0;
+  bit          ring_in_reset      = 1'b0;
+  real         pix_reset_asserted = 0.0;
+  int          ring_release_edge  = 0;
+  real         pix_edge_time      = -1.0;
+  real         ring_edge_time     = -1.0;
+  real         pix_reset_moved    = -1.0;
+  real         ring_reset_moved   = -1.0;
+
+  // Fail a port that moves in the time step of a rising edge of its clock,
+  // since the edge count of its reset would then depend on the scheduler.
+  always @(pix_rst_n) begin
+    pix_reset_moved = $realtime;
+    if (pix_reset_moved == pix_edge_time) fail("bench error: pix_rst_n moved on a rising edge of pix_clk");
+  end
+
+  always @(ring_rst_n) begin
+    ring_reset_moved = $realtime;
+    if (ring_reset_moved == ring_edge_time) fail("bench error: ring_rst_n moved on a rising edge of ring_clk");
+  end
 
   always @(negedge pix_rst_n) model_pixel_reset();
 
@@ -345,20 +368,31 @@ module sarez_scc_tb;
 
   always @(posedge pix_rst_n) pix_release_edges = pix_edges;
 
-  // Mark pixels at the first two edges after the release as optional, since
-  // the reset synchronizer may still drop them (Sarez-SCC interface
-  // specification, section 2.2). From the third edge on they must appear.
+  // Mark pixels at the first three edges after the release as optional. The
+  // internal reset drops them until it releases at the third (Sarez-SCC
+  // interface specification, section 2.2), and first_pixel_after_pixel_reset
+  // counts them. From the fourth edge on they must appear.
   always @(posedge pix_clk) begin
     expect_t entry;
 
-    pix_edges = pix_edges + 1;
+    pix_edges     = pix_edges + 1;
+    pix_edge_time = $realtime;
+    if (pix_edge_time == pix_reset_moved) fail("bench error: pix_rst_n moved on a rising edge of pix_clk");
     if (s_axis_tvalid && drive_record_valid && pix_rst_n) begin
       entry          = drive_record;
       entry.cycle    = 32'(pix_edges);
-      entry.optional = (pix_edges - pix_release_edges) <= 2;
+      entry.optional = (pix_edges - pix_release_edges) <= 3;
       expect_q.push_back(entry);
       pixels_in++;
     end
+
+    // internal reset, clearing the pixels in flight
+    pix_reset_samples = {pix_reset_samples[1:0], pix_rst_n};
+    if (!pix_in_reset && !pix_reset_samples[2]) begin
+      pix_reset_asserted = $realtime;
+      expect_q.delete();
+    end
+    pix_in_reset = !pix_reset_samples[2];
   end
 
   always @(negedge pix_clk) begin
@@ -367,16 +401,12 @@ module sarez_scc_tb;
 
     if (!monitors_armed) begin
       last_output = m_axis_tdata;
-    end else if (!pix_rst_n) begin
-      if (pix_reset_sampled == 1'b0 &&
-          (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0 || m_axis_tdata !== 32'h0))
+    end else if (pix_in_reset) begin
+      if (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0 || m_axis_tdata !== 32'h0)
         fail($sformatf("video outputs are not 0 during pixel reset: tvalid %b tuser %b tlast %b tdata %h",
                        m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata));
       last_output = 32'h0;
-      expect_q.delete();
-      pix_reset_sampled = 1'b0;
     end else begin
-      pix_reset_sampled = 1'b1;
       if (m_axis_tdata[31:30] !== 2'b00) fail($sformatf("m_axis_tdata bits 31:30 are %b", m_axis_tdata[31:30]));
       if (m_axis_tvalid === 1'b1) begin
         while (expect_q.size() > 0 && expect_q[0].optional && expect_q[0].data != m_axis_tdata) begin
@@ -619,12 +649,15 @@ module sarez_scc_tb;
 
   initial foreach (ring_in_history[i]) ring_in_history[i] = 1'b0;
 
-  // The alignment check waits after a ring reset until the node must have
-  // seen ring_in_frame low, since the tail of a cut frame is dropped.
+  // The alignment check waits after the internal ring reset releases until
+  // the node must have seen ring_in_frame low, since the tail of a cut frame
+  // is dropped.
   always @(posedge ring_clk) begin
-    ring_edges = ring_edges + 1;
+    ring_edges     = ring_edges + 1;
+    ring_edge_time = $realtime;
+    if (ring_edge_time == ring_reset_moved) fail("bench error: ring_rst_n moved on a rising edge of ring_clk");
     ring_in_history[ring_edges % 64] = ring_in_frame;
-    if (!ring_rst_n) begin
+    if (ring_in_reset) begin
       ring_low_run    = 0;
       ring_align_live = 1'b0;
     end else if (ring_in_frame) begin
@@ -633,17 +666,19 @@ module sarez_scc_tb;
       ring_low_run++;
       if (ring_low_run >= 6) ring_align_live = 1'b1;
     end
+
+    // internal reset
+    ring_reset_samples = {ring_reset_samples[1:0], ring_rst_n};
+    if (ring_in_reset && ring_reset_samples[2]) ring_release_edge = ring_edges;
+    ring_in_reset = !ring_reset_samples[2];
   end
 
   always @(negedge ring_clk) begin
     if (!monitors_armed) begin
-    end else if (!ring_rst_n) begin
-      if (ring_reset_sampled == 1'b0 && (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00))
-        fail("ring outputs are not 0 during ring reset");
+    end else if (ring_in_reset) begin
+      if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00) fail("ring outputs are not 0 during ring reset");
       ring_rx_current.delete();
-      ring_reset_sampled = 1'b0;
     end else begin
-      ring_reset_sampled = 1'b1;
       if (ring_align_check && ring_align_live && ring_out_frame !== ring_in_history[(ring_edges + 62) % 64])
         fail($sformatf("ring_out_frame is %b, ring_in_frame two edges earlier was %b", ring_out_frame,
                        ring_in_history[(ring_edges + 62) % 64]));
@@ -1243,25 +1278,34 @@ module sarez_scc_tb;
     pix_cycles(4);
   endtask
 
-  // Judge the outputs 50 ps into each pulse as well, before a clock edge could
-  // hide an output register that the reset does not clear.
+  // Judge the outputs 50 ps after the third rising edge of each pulse as well,
+  // where the internal reset asserts, before the next edge could hide an
+  // output register that the reset does not clear.
   task automatic pulse_pixel_reset(input real length);
+    real fall;
+
+    fall      = $realtime;
     pix_rst_n = 1'b0;
+    repeat (3) @(posedge pix_clk);
     #(0.05);
     if (m_axis_tvalid !== 1'b0 || m_axis_tuser !== 1'b0 || m_axis_tlast !== 1'b0 || m_axis_tdata !== 32'h0)
-      fail($sformatf("video outputs are not 0 as the pixel reset starts: tvalid %b tuser %b tlast %b tdata %h",
+      fail($sformatf("video outputs are not 0 as the pixel reset asserts: tvalid %b tuser %b tlast %b tdata %h",
                      m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata));
-    #(length - 0.05);
+    #(length - ($realtime - fall));
     pix_rst_n = 1'b1;
   endtask
 
   task automatic pulse_ring_reset(input real length);
+    real fall;
+
+    fall       = $realtime;
     ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
     #(0.05);
     if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
-      fail($sformatf("ring outputs are not 0 as the ring reset starts: frame %b data %02h", ring_out_frame,
+      fail($sformatf("ring outputs are not 0 as the ring reset asserts: frame %b data %02h", ring_out_frame,
                      ring_out_data));
-    #(length - 0.05);
+    #(length - ($realtime - fall));
     ring_rst_n = 1'b1;
   endtask
 
@@ -2058,21 +2102,21 @@ module sarez_scc_tb;
   // ==========================================================================
 
   localparam real SLOW_PIXEL_PERIOD   = 50.0;
-  localparam real REQUEST_CLEAR_LIMIT = 16.0 * RING_PERIOD;
+  localparam real REQUEST_CLEAR_LIMIT = 16.5 * RING_PERIOD;
 
-  // reset at each pipeline stage
+  // Reset at each pipeline stage. Start each pulse three cycles ahead of its
+  // stage, in the blanking before the frame for the first ones, since the
+  // internal reset asserts at the third edge of the pulse.
   task automatic pixel_reset_sweep();
     for (int d = 0; d < LATENCY + 4; d++) begin
       word_queue_t column;
-      int          sent;
 
       for (int i = 0; i < 48; i++) column.push_back(rgb(d * 30 + i, 1023 - i, i * 9));
-      sent = frames_sent;
       fork
-        video_frame(column, 1, 0, 0);
+        video_frame(column, 1, 0, 3);
         begin
-          wait (frames_sent == sent + 1);
-          pix_cycles(d);
+          wait (video_playing == 1'b1);
+          pix_cycles(d + 1);
           #(0.4 * pix_period);
           pulse_pixel_reset(RESET_MIN);
         end
@@ -2172,8 +2216,9 @@ module sarez_scc_tb;
     end_check("status 0x05 for queued commands before bad command, registers still work");
 
     // Send the first frame as soon as the pixel reset ends. Its value byte and
-    // entry come five ring cycles or more after the release, past the three
-    // that a synchronizer may take (Sarez-SCC block specification, section 2.2).
+    // entry come five ring cycles or more after the release, past the four
+    // that the synchronizers may take (Sarez-SCC block specification,
+    // section 2.2).
     begin_check("ring_side_after_pixel_release");
     for (int phase = 0; phase < 8; phase++) begin
       ring_cycles(1);
@@ -2210,11 +2255,11 @@ module sarez_scc_tb;
         end
       join
       video_drain();
-      if (optional_dropped - dropped_before > 2)
-        fail($sformatf("%0d pixels dropped after the release", optional_dropped - dropped_before));
+      if (optional_dropped - dropped_before != 3)
+        fail($sformatf("%0d pixels dropped after the release, expected 3", optional_dropped - dropped_before));
     end
     acknowledge();
-    end_check("accepted from the third edge after release");
+    end_check("three dropped, accepted from the fourth edge after release");
 
     begin_check("pixel_reset_at_each_stage");
     pixel_reset_sweep();
@@ -2266,15 +2311,15 @@ module sarez_scc_tb;
     acknowledge();
     end_check("video and ring traffic across a minimum pixel reset");
 
-    // Expect no done status where the reset starts within 640 ns of the first
-    // byte. The request is then cleared two ring edges before the first
-    // placeholder reaches the stage, 700 ns after the first byte.
+    // Expect no done status where the internal pixel reset asserts within
+    // 660 ns of the first byte, before the ring edge that samples byte 16. Its
+    // synchronizer then shows the request cleared when the first placeholder
+    // reaches the stage, 700 ns after the first byte.
     begin_check("pixel_reset_during_transfers");
     write_knots(CURVE_QUAL_LUMA, 90, '{32'h9a9a_1234, 32'h9b9b_5678});
     cleared_reads = 0;
     for (int j = 0; j < 24; j++) begin
       logic [31:0] got;
-      real         reset_time;
 
       background_start();
       fork
@@ -2288,15 +2333,14 @@ module sarez_scc_tb;
         begin
           ring_cycles(j);
           #(real'(j % 6) * pix_period + 0.7);
-          reset_time = $realtime;
           pulse_pixel_reset(RESET_MIN);
         end
       join
-      if (reset_time - ring_drive_time < REQUEST_CLEAR_LIMIT) begin
+      if (pix_reset_asserted - ring_drive_time < REQUEST_CLEAR_LIMIT) begin
         cleared_reads++;
         if (status == STATUS_DONE)
           fail($sformatf("read returned done after a pixel reset %0.1f ns into its frame cleared the request",
-                         reset_time - ring_drive_time));
+                         pix_reset_asserted - ring_drive_time));
       end
       ring_cycles(6);
       read_knot(CURVE_QUAL_LUMA, 91, got);
@@ -2917,6 +2961,18 @@ module sarez_scc_tb;
     patterns.push_back('{"ring 1 cycle before pixel release",  0.0, 2000.0, 2000.0 - RING_PERIOD, RESET_MIN});
     patterns.push_back('{"ring 2 cycles before pixel release", 0.0, 2000.0, 2000.0 - 2.0 * RING_PERIOD, RESET_MIN});
     patterns.push_back('{"ring 3 cycles before pixel release", 0.0, 2000.0, 2000.0 - 3.0 * RING_PERIOD, RESET_MIN});
+
+    // Repeat the three pixel phases with the ring pulse three ring cycles
+    // earlier, since the ring side's internal reset asserts three ring edges
+    // after its port falls. The ring reset then overlaps the ring side's view
+    // of the pixel reset by two cycles.
+    patterns.push_back('{"ring 3 cycles and 0.2 pixel cycle before pixel release", 0.0, 2000.0,
+                         2000.0 - 3.0 * RING_PERIOD - 0.2 * period, RESET_MIN});
+    patterns.push_back('{"ring 3 cycles and 0.5 pixel cycle before pixel release", 0.0, 2000.0,
+                         2000.0 - 3.0 * RING_PERIOD - 0.5 * period, RESET_MIN});
+    patterns.push_back('{"ring 3 cycles and 0.9 pixel cycle before pixel release", 0.0, 2000.0,
+                         2000.0 - 3.0 * RING_PERIOD - 0.9 * period, RESET_MIN});
+
     patterns.push_back('{"pixel 0.5 cycle before ring release", 2000.0 - 0.5 * RING_PERIOD, RESET_MIN, 0.0, 2000.0});
     patterns.push_back('{"pixel 1 cycle before ring release",   2000.0 - RING_PERIOD, RESET_MIN, 0.0, 2000.0});
     patterns.push_back('{"pixel 2 cycles before ring release",  2000.0 - 2.0 * RING_PERIOD, RESET_MIN, 0.0, 2000.0});
@@ -2987,10 +3043,14 @@ module sarez_scc_tb;
       // next frame, one cycle later
       ring_drive(frame_reg_read(REG_STATUS), start);
       ring_cycles(6);
-      // Allow the next frame to be dropped whole after a release in the last
-      // three bytes, since the node may then miss the idle cycle.
-      if (ring_out_cycles == out_before && j >= tx.size() - 3) begin
+      // Expect the next frame to be dropped whole where the internal reset
+      // releases at or after the idle cycle before it, since the node has then
+      // not sampled ring_in_frame low.
+      if (ring_release_edge >= start) begin
         late_releases++;
+        if (ring_out_cycles != out_before)
+          fail($sformatf("after a release at byte %0d the ring sent %0d bytes, expected none", j,
+                         ring_out_cycles - out_before));
       end else if (ring_out_cycles != out_before + 5 || ring_rx_frames.size() != 1)
         fail($sformatf("after a release at byte %0d the ring sent %0d bytes in %0d frames, expected one frame of 5",
                        j, ring_out_cycles - out_before, ring_rx_frames.size()));
@@ -3011,6 +3071,8 @@ module sarez_scc_tb;
     end_check($sformatf("%0d release offsets, no write, commit or tail; next frame dropped after %0d late releases",
                         tx.size(), late_releases));
 
+    // Expect the first frame dropped whole unless the node sampled
+    // ring_in_frame low after its internal reset released.
     begin_check("first_frame_after_ring_reset");
     executed = 0;
     dropped  = 0;
@@ -3027,12 +3089,15 @@ module sarez_scc_tb;
       ring_cycles(6);
       if (ring_rx_frames.size() == 0) begin
         dropped++;
-        if (k >= 4) fail($sformatf("frame %0d cycles after the release was dropped", k));
+        if (ring_release_edge < start) fail($sformatf("frame %0d cycles after the release was dropped", k));
         ring_release();
         expect_register(REG_CONTROL, 8'h01, 8'hff, "CONTROL after a dropped first frame");
       end else begin
         rx = ring_rx_frames.pop_front();
         executed++;
+        if (ring_release_edge >= start)
+          fail($sformatf("frame %0d cycles after the release was executed before the node saw ring_in_frame low",
+                         k));
         if (ring_rx_starts[0] != start + 3 || rx.size() != 5 || rx[4] !== STATUS_DONE)
           fail($sformatf("first frame %0d cycles after the release came back partly", k));
         ring_rx_frames.delete();
