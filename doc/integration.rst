@@ -419,26 +419,49 @@ Bits     Content
 Table writes and reads always address the shadow bank. A table set is loaded
 and put on air in the following sequence.
 
-1. Read STATUS. While bit 4 (pixel side in reset) is set, nothing can be
-   queued.
+1. Read STATUS until bit 4 (pixel side in reset) is clear. If bit 2
+   (pixel-reset flag) is set, write CLEAR with bit 2 set, read STATUS until
+   bit 1 (busy) is clear, and repeat this step.
 2. Write each curve's knots with table write frames. A frame that returns
    queue full is sent again once STATUS shows the FIFO no longer busy.
 3. If required, read knots back with table read frames. A read that returns
    read late is repeated.
-4. If STATUS bit 2 (pixel-reset flag) is set, write CLEAR bit 2 to queue the
-   reset acknowledge behind the writes.
+4. Read STATUS. If bit 2 is set, a pixel reset has fallen inside the load.
+   Start again at step 1.
 5. Write CONTROL with bit 0 (bypass) clear, then write COMMIT with bit 0
    (swap) set. The commit waits for the next start of frame, and the new
    tables and control bits apply from that pixel on.
-6. Read STATUS until bit 1 (busy) is clear, and check that bit 0 (live bank)
-   has changed.
+6. Read STATUS until bit 1 (busy) is clear. The load is done if bit 0 (live
+   bank) has changed since step 4, bit 2 is clear and CONTROL reads the value
+   written in step 5. Otherwise start again at step 1.
 
-After a swap the shadow bank holds the previous set. While the pixel-reset
-flag is set, every commit is dropped and the bypass stays on, so the
-acknowledge of step 4 must come before the commit. The frames, status codes
-and the ordering of writes against commits are given in the Sarez-SCC
-interface specification, sections 3, 4.2 and 5, and the pixel reset's effect
-on the tables in the Sarez-SCC block specification, section 2.3.
+After a swap the shadow bank holds the previous set. The acknowledge of
+step 1 comes before the writes, because every commit is dropped and the
+bypass stays on while the pixel-reset flag is set, and because a flag that is
+clear when the writes begin is set again only by a pixel reset during the
+load. A pixel reset empties the command FIFO, turns the bypass on and makes
+bank 0 live, and a ring reset returns CONTROL to 0x01. The checks of steps 4
+and 6 catch the cases given in the following table.
+
+===================================================  ====================================================  =========
+Event during the load                                Effect                                                Caught at
+===================================================  ====================================================  =========
+pixel reset between two table writes                 the curves written before it can lie in the bank      step 4
+                                                     that the reset made live
+pixel reset at the end of a table write frame        a reset just after the ``ring_clk`` edge that         step 4
+                                                     samples the frame's status byte can flush the knot
+                                                     while the frame returns done
+pixel reset between a commit and its start of frame  the commit is lost, the bypass is on and the live     step 6
+                                                     bank is back to 0, which can look like a changed
+                                                     live bank
+ring reset between the CONTROL and COMMIT writes     CONTROL returns to 0x01, so the commit carries the    step 6
+                                                     bypass
+===================================================  ====================================================  =========
+
+The frames, status codes and the ordering of writes against commits are
+given in the Sarez-SCC interface specification, sections 3, 4.2 and 5, and
+the pixel reset's effect on the tables in the Sarez-SCC block specification,
+section 2.3.
 
 8. Test
 =======

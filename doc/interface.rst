@@ -91,6 +91,7 @@ forwards each byte to ``ring_out_data`` with a fixed delay of three
 ``ring_out_frame`` follows ``ring_in_frame`` with the same delay. The node
 therefore knows that a byte is the last of its frame one cycle before that
 byte is sent, which lets it write the status into the last byte.
+``ring_out_data`` is 0x00 while ``ring_out_frame`` is low.
 
 Byte 0 of every frame is a hop count. A node that receives 0 executes the
 frame. Every node forwards the count less one (0 becomes 255). Every other
@@ -140,21 +141,27 @@ executed comes back with the status byte as the host sent it (0x00).
 =======  ====================  ===============================================================
 Code     Status                Meaning
 =======  ====================  ===============================================================
-0x05     pixel side in reset   the pixel side was in reset (or the FIFO clear was in progress)
-                               when an entry of this frame was due, so that entry and every
-                               later one of the frame were not queued
+0x05     pixel side in reset   STATUS bit 4 was set when an entry of this frame was due, so
+                               that entry and every later one of the frame were not queued
 0x02     bad command           unknown command, register or curve number, wrong length, a
                                table write with a partial knot, or a write to a read-only
                                register
 0x03     queue full            an entry of this frame found the FIFO full and was dropped
 0x04     read late             the read-back word had not arrived when the first placeholder
-                               was due; the placeholders are sent as 0x00
+                               was due, and the placeholders are sent as 0x00. This happens
+                               only when a commit waits ahead of the read, the word of an
+                               earlier read is still being acknowledged, or a reset falls
+                               within its frame
 0x01     done                  the command was executed or queued
 =======  ====================  ===============================================================
 
 A table write that ends with a partial knot has its complete knots queued and
 its partial knot dropped. A register command is executed at its status byte,
-so a register frame of the wrong length changes nothing.
+so a register frame of the wrong length changes nothing. An unknown command,
+register or curve number queues nothing. A table read whose entry is refused
+(pixel side in reset) or dropped (queue full) sends its placeholders as 0x00.
+When a frame returns bad command, the value byte of a register read and the
+placeholders of a table read carry no defined value.
 
 3.3 Registers
 -------------
@@ -169,7 +176,8 @@ Number   Name      Access  Reset    Fields
 0x00     CONTROL   R/W     0x01     bit 0 bypass, bit 1 key display, bit 2 key invert
 0x01     COMMIT    W                bit 0 swap. Queues a commit carrying CONTROL[2:0] and swap
 0x02     STATUS    R                bit 0 live bank, bit 1 busy, bit 2 pixel-reset flag,
-                                    bit 3 overflow flag, bit 4 pixel side in reset
+                                    bit 3 overflow flag, bit 4 pixel side in reset or FIFO
+                                    clear in progress, as the ring node sees it
 0x03     CLEAR     W                bit 2 queues a reset acknowledge, bit 3 clears the overflow
                                     flag at once
 =======  ========  ======  =======  ===========================================================
@@ -177,7 +185,9 @@ Number   Name      Access  Reset    Fields
 CONTROL lives in the ring domain and is reset by ``ring_rst_n``. Writing it has
 no effect on the picture until a commit carries it. STATUS bit 1 (busy) is set
 while the FIFO holds any entry, including a commit that waits for the start of
-frame. Bits 7:5 of STATUS and unused bits of the other registers read as 0.
+frame. A CLEAR whose acknowledge is dropped leaves the overflow flag set. Bits
+7:5 of STATUS and the unused bits of the other registers read as 0, and unused
+bits are ignored when written.
 
 4. Tables
 =========
@@ -237,6 +247,12 @@ live and shadow banks then apply from that pixel on, and the commit leaves the
 FIFO. Without the flag only the control bits change, and the live bank stays
 as it was. After a swap the shadow bank holds the previous set.
 
+A commit with no entry ahead of it takes the first start-of-frame pixel that
+reaches the table address stage 4 or more ``pix_clk`` cycles after the
+``ring_clk`` edge that sends the commit's status byte, and may take an
+earlier one. A pixel reaches the table address stage 3 + ceil(P/2)
+``pix_clk`` edges after it is sampled (10 at P = 14).
+
 While the pixel-reset flag is set, a commit leaves the FIFO at once and has no
 effect, and the bypass stays on. The reset acknowledge clears the flag when it
 reaches the head of the FIFO.
@@ -263,9 +279,10 @@ a response that arrives for an earlier read           its tag does not match the
 full command FIFO                                     the entry is dropped, the overflow flag set and the frame returns
                                                       queue full. Earlier entries of the frame stay queued
 pixel reset alone                                     queued entries are flushed, a commit waiting for the start of
-                                                      frame is lost, the bypass is on and the pixel-reset flag is set.
-                                                      Entries queued within 3 ``ring_clk`` cycles of the reset edge may
-                                                      be flushed too
+                                                      frame is lost, the bypass is on, the live bank returns to bank 0
+                                                      and the pixel-reset flag is set. Entries queued within 3
+                                                      ``ring_clk`` cycles of the falling edge of ``pix_rst_n`` may be
+                                                      flushed too
 ring reset alone                                      the frame in progress is cut and its tail is never forwarded.
                                                       Entries already queued are executed. CONTROL returns to 0x01,
                                                       and a read in progress is abandoned (its late word is dropped)
@@ -273,11 +290,13 @@ both resets together                                  the FIFO is cleared as wel
                                                       specification), and nothing queued before the reset is executed
 first pixel after pixel reset                         accepted in the first cycle after the synchronizer releases and
                                                       passes in bypass
-first frame after ring reset                          executed normally once ``ring_in_frame`` has been seen low
+first frame after ring reset                          executed normally once ``ring_in_frame`` has been seen low. The
+                                                      node first samples ``ring_in_frame`` at the third ``ring_clk``
+                                                      edge after ``ring_rst_n`` rises
 ====================================================  ===================================================================
 
-The read tag is 3 bits wide and counts table reads. It is kept through a ring
-reset alone and cleared only with the FIFO pointers, so a read still queued
-after a ring reset cannot be answered under the tag of a later read. At most
-four reads can be queued and one held in the read-back register, fewer than
-the eight tags.
+The read tag is 3 bits wide and counts queued table reads. It is kept through
+a ring reset alone and cleared only with the FIFO pointers, so a read still
+queued after a ring reset cannot be answered under the tag of a later read.
+At most four reads can be queued and one held in the read-back register,
+fewer than the eight tags.

@@ -171,10 +171,12 @@ While the flag is set the pixel side keeps the bypass on and ignores every
 commit, so the source passes unchanged whatever the host commits. The flag is
 cleared only by the reset-acknowledge command (CLEAR register, bit 2), which
 travels through the command FIFO in order with the table writes and commits.
-A host that sees the flag must reload the tables it needs, acknowledge the
-reset and then commit. This closes the case in which a pixel reset, falling
-between the host's last poll and its commit, would otherwise put the old
-table set on air.
+A host that sees the flag must acknowledge the reset, then reload the tables
+it needs and commit. A pixel reset that falls during the reload sets the flag
+again. The commit then has no effect, and the flag is still set when the host
+reads STATUS after the commit (Sarez-SCC integration notes, section 7). A
+pixel reset between the host's last poll and its commit therefore cannot put
+the old table set on air.
 
 3. Pixel pipeline
 =================
