@@ -291,7 +291,7 @@ both resets together                                  the FIFO is cleared as wel
 first pixel after pixel reset                         accepted in the first cycle after the synchronizer releases and
                                                       passes in bypass
 first frame after ring reset                          executed normally once ``ring_in_frame`` has been seen low. The
-                                                      node first samples ``ring_in_frame`` at the third ``ring_clk``
+                                                      node first samples ``ring_in_frame`` at the fourth ``ring_clk``
                                                       edge after ``ring_rst_n`` rises
 ====================================================  ===================================================================
 
