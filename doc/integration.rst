@@ -373,16 +373,16 @@ of the scan flops, which the functional mode does not use.
 =========
 
 Each clock domain has its own active-low reset, which may be asserted and
-released at any time. A three-flop synchronizer in its domain samples it, so
-the block follows the pin three clock edges later, on both edges of the pin,
-and both clocks must run for the block to see a reset. The reset pins are
+released at any time. A synchronizer in its domain samples both edges of
+the pin (Sarez-SCC block specification, section 2.2), so both clocks must
+run for the block to see a reset. The reset pins are
 given in the following table.
 
 ===========  ========  ===============================================================
 Pin          Domain    After release
 ===========  ========  ===============================================================
-pix_rst_n    pix_clk   the first pixel is accepted at the fourth ``pix_clk`` edge after
-                       the rising edge of the pin, and passes in bypass
+pix_rst_n    pix_clk   the first pixel is accepted as the interface specification,
+                       section 2, gives, and passes in bypass
 ring_rst_n   ring_clk  the node executes and forwards nothing until it has sampled
                        ``ring_in_frame`` low
 ===========  ========  ===============================================================
