@@ -510,3 +510,23 @@ R3     An SRAM data pin kept 0.05 ns over its slew limit behind a ``buf_8``     
        840 um away through every round of ``route_eco``. A strong driver's       ``electrical``
        net now gets a ``buf_8`` among its far loads.
 =====  ========================================================================  ==============================
+
+5. Reset assertion
+==================
+
+A later reading of the reset design against the interface specification,
+section 5, found the following.
+
+=====  ========================================================================  ==============================
+Item   Finding and action                                                        Covered by
+=====  ========================================================================  ==============================
+T1     Each internal reset asserted straight from its pin, so the reset tree     ``make reset-race`` (339
+       could reach part of a unit before a clock edge and the rest after it.     cases), its selftest on the
+       The FIFO write port, the read tag counter and the SRAM pins, which have   unmended RTL (17 fail), the
+       no reset, then loaded from a partly cleared unit: a ring reset just       bench's reset runs
+       before the edge that queues a knot wrote it to another curve and knot,
+       and a pixel reset during a table write could write the bank that was
+       live. Both edges of each reset now pass a three-flop synchronizer, and
+       an early copy from its second stage closes the FIFO write, the tag
+       counter and the SRAM enables one cycle ahead of the clear.
+=====  ========================================================================  ==============================
