@@ -282,6 +282,28 @@ def main():
         free_by_family[family(base.cells[name]["master"])].append(name)
         spare_place[name] = base.place(name)
 
+    # A two-input gate short of free cells takes a free and-or-invert cell with one input doubled:
+    # a21oi(a, a, b) is nor2(a, b) and o21ai(a, a, b) is nand2(a, b).
+    need = defaultdict(int)
+    for cell in cells:
+        need[family(cell["master"])] += 1
+    substitutes = []
+    for short, wide in (("sg13g2_nor2", "sg13g2_a21oi"), ("sg13g2_nand2", "sg13g2_o21ai")):
+        missing = need[short] - len(free_by_family.get(short, []))
+        surplus = len(free_by_family.get(wide, [])) - need[wide]
+        if missing <= 0:
+            continue
+        if surplus < missing:
+            sys.exit(f"eco_bind: {need[short]} {short} needed, {len(free_by_family.get(short, []))} free, "
+                     f"and {surplus} {wide} to spare")
+        for cell in [c for c in cells if family(c["master"]) == short][-missing:]:
+            a, b = cell["pins"]["A"], cell["pins"]["B"]
+            cell["master"] = wide + "_1"
+            cell["pins"] = {"A1": a, "A2": a, "B1": b, "Y": cell["pins"]["Y"]}
+            substitutes.append(f"{cell['name']}: {short} as {wide} with A1 and A2 joined")
+        need[short] -= missing
+        need[wide] += missing
+
     # ---- registers: spare flops on the same clock gate ----
     report = []
     register_bound = {}
@@ -554,6 +576,8 @@ def main():
              f"largest {max(lengths, default=0.0):.1f} um",
              f"weighted wire length of the patch's nets: {start_length:.0f} um after binding, {end_length:.0f} um "
              f"after refinement (deepest path {deepest} gates)",
+             f"gates on a substitute {len(substitutes)}",
+             *[f"  {line}" for line in substitutes],
              "by master (patch gates of the master; spares and freed gates of the master):"]
     for master, (need, have) in sorted(totals.items()):
         if need or master in spares:
