@@ -455,13 +455,15 @@ eco-metal-final   flow/eco_final.tcl,      fill cells kept as the base's, databa
                   flow/stream.py           netlist, SDF, extracted timing, GDS
 ================  =======================  ===================================================
 
-The metal-only patch is cut as the placement ECO's is, but its cones are
-mapped to the spare types balanced for depth first (``&sopb`` ahead of
-``&nf``, ``SPARE_REMAP_SCRIPT``): on run 20's final database this gives 13
-levels of gates in place of 21, and 376 gates in place of 261. The spare
-plan stays derived from the area mapping (``ECO_REMAP_SCRIPT``), since a
-plan derived from the depth mapping broke the rotation sum stage at global
-route (run 21).
+The metal-only patch is cut as the placement ECO's is, and its cones are
+mapped to the spare types alone with the script from which the spare plan
+is derived (``SPARE_REMAP_SCRIPT``, equal to ``ECO_REMAP_SCRIPT``). A
+mapping balanced for depth first (``&sopb`` ahead of ``&nf``) gives fewer
+levels but more gates than the plan holds near the tiles: on run 22's base
+it needed 448 gates, put 59 of them on the sparse grid and routed to
+-1.764 ns, against -0.721 ns with the plan's own mapping (268 gates). A
+two-input gate of a function whose free cells run short takes a free
+``a21oi`` or ``o21ai`` with two inputs joined.
 
 ``eco_bind.py`` first finds the base gates that the patch frees, back from
 the changed pins as ``eco_metal.tcl`` finds them: a net stays live while it

@@ -29,12 +29,11 @@ SLOW_STDCELL_LIB:= $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_LIBS))
 ECO_REMAP_SCRIPT:= +strash;&get,-n;&dch,-f;&nf,-R,15;&put;topo;stime,-c;buffer,-c,-N,8
 ECO_DONT_USE    := sg13g2_sighold 'sg13g2_dlygate*' 'sg13g2_lgcp*' 'sg13g2_slgcp*'
 
-# The metal-only ECO maps its cones to the spare types balanced for depth first (&sopb). With the mapping above,
-# run 20's final database gave the hue gain sum stage 20 levels of spare gates (-3.9 ns on placement estimates
-# with the freed gates bound again); &sopb cut ABC's delay of the cones from 3.02 to 1.86 ns for 376 gates in
-# place of 261, which the freed gates make up. The spare plan stays derived from the mapping above: the plan
-# derived from this one (1,300 spares) broke the rotation sum stage at global route (runs/run21_metal_eco.rst).
-SPARE_REMAP_SCRIPT:= +strash;&get,-n;&sopb;&dch,-f;&nf,-R,0;&put;topo;buffer,-c,-N,8
+# The metal-only ECO maps its cones with the same script as the spare plan. On run 22's base, whose tile groups
+# hold four buf_8 each, the mapping balanced for depth (&sopb first) needed 448 gates where the plan and the freed
+# gates had room for fewer near the tiles, put 59 of them on the sparse grid and routed to -1.764 ns, against
+# -0.721 ns with this mapping (268 gates, 2 on the grid) (runs/run22_release_1_2.rst).
+SPARE_REMAP_SCRIPT:= $(ECO_REMAP_SCRIPT)
 
 # The spare types: the restricted synthesis of the patch may use these alone (specification, spare cells).
 SPARE_TYPES     := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 \
