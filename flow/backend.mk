@@ -79,7 +79,7 @@ route-repair: clock-balance
 # Hold in scan shift (first round), then nets over a slew, load or fanout limit get a stronger driver.
 ECO_ROUNDS ?= 3
 route-eco: route-repair
-	@$(STAGE) $(BUILD)/route_eco "$(REPAIR_DB) flow/route_shift.tcl flow/route_eco.tcl flow/clock_hold.tcl flow/route_parasitics.tcl flow/extract.tcl $(FILL_FILES) $(STAGE_LIBS) $(SDC_SHIFT) $(RCX_RULES)" \
+	@$(STAGE) $(BUILD)/route_eco "$(REPAIR_DB) flow/route_shift.tcl flow/route_eco.tcl flow/spef_opens.py flow/clock_hold.tcl flow/route_parasitics.tcl flow/extract.tcl $(FILL_FILES) $(STAGE_LIBS) $(SDC_SHIFT) $(RCX_RULES)" \
 	  "threads=$(THREADS) rounds=$(ECO_ROUNDS)" -- \
 	  sh -c 'input=route_repair; for round in $$(seq $(ECO_ROUNDS)); do \
 	    EXTRACT_STAGE=$$input EXTRACT_DIR=$(BUILD)/route_eco $(OR) flow/extract.tcl || exit 1; \

@@ -26,6 +26,20 @@ foreach {layer adjustment} $REPAIR_GRT_ADJUSTMENTS { set_global_routing_layer_ad
 if {[fill_net] ne "NULL"} { remove_metal_fill }
 read_extracted_on_routes {slow fast} $out
 
+# ---- nets that detailed routing left open ------------------------------------------------------------------
+# The router can end without a marker and still leave a net in two pieces (run 22: a spare tie net, 2 of its
+# 9 pins apart from the tie, found by the sign-off extraction). Such nets are routed again below.
+set spef_opens [file join [file dirname [info script]] spef_opens.py]
+proc open_nets {spef} {
+  set names {}
+  foreach line [split [exec python3 $::spef_opens $spef] "\n"] {
+    if {[string trim $line] ne ""} { lappend names [lindex [split [string trim $line] " "] 0] }
+  }
+  return $names
+}
+set opened [open_nets $out/slow.spef]
+say "nets left open by routing: [llength $opened] {[lrange $opened 0 9]}"
+
 # ---- endpoints that still miss ------------------------------------------------------------------------------
 # Only endpoints under a small margin are repaired here, since the repair rounds left every path near zero.
 # An endpoint that misses on extracted wires was estimated fixed in a round before (run 16: a pin swap
@@ -126,6 +140,12 @@ dict for {name terms} [net_terminals] {
 }
 if {[info exists touched_clocks]} { say "clock nets touched: [llength $touched_clocks] {[lrange $touched_clocks 0 9]}" }
 say "nets touched by the fixes: $touched"
+foreach name $opened {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+  if {$net eq "NULL"} { error "open net $name is not in the database" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
 set markers [route_clean $route_args $out]
@@ -134,6 +154,8 @@ add_metal_fill
 # ---- reports on extracted wires, after the database is written (extraction drops the router's patches) ------
 write_db $out/$DESIGN.odb
 write_extracted {slow fast} $out
+set still_open [open_nets $out/slow.spef]
+if {[llength $still_open]} { error "nets open after routing: [llength $still_open] {[lrange $still_open 0 9]}" }
 read_extracted {slow fast} $out
 set left [limit_violators]
 say "nets over a limit after the fixes: [llength $left] {[lrange $left 0 19]}"
