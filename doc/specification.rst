@@ -643,18 +643,21 @@ the middle band uses the gaps between tiles.
 7.1 RTL freeze
 --------------
 
-The RTL is frozen at commit 1a98da4, with P = 14 and a latency of 23
-cycles. From the freeze on, every RTL change needs a reason from a report, a
-review finding or a failing test. The frozen netlist is given in the
-following table.
+The RTL is frozen at commit f693507, with P = 14 and a latency of 23
+cycles. It is the RTL of the first freeze (commit 1a98da4) with the reset
+mend of section 2.2. From the freeze on, every RTL change needs a reason
+from a report, a review finding or a failing test. The frozen netlist is
+given in the following table (run 22).
 
 =================================  =====================================
 Quantity                           Value
 =================================  =====================================
-Synthesized standard cells         38,956 (30,902 without ABC's buffers)
-Standard-cell area after scan      521,381 um2
+Synthesized standard cells         38,845 (30,876 without ABC's buffers)
+Standard-cell area after scan      560,833 um2, the spares' 12,274 um2
+                                   and the reset tree included
 Macro area                         593,862 um2 (12 SRAMs)
-Die outline at 50% utilization     2139.84 x 1069.74 um (2:1)
+Die outline                        2139.84 x 1069.74 um (2:1), 50%
+                                   utilization at the first freeze
 =================================  =====================================
 
 7.2 Metal fill

@@ -530,14 +530,22 @@ proc buffer_long_wires {} {
   global_route -start_incremental
   set before [net_terminals]
   set count 0
-  dict for {name sta_net} $long {
-    if {$count >= $budget} {
-      say "long wire: no buffer left for $name and the rest of the [dict size $long] nets"
-      break
-    }
-    set wire [wire_load $sta_net]
+  set upsized 0
+  # Heaviest wires first. Past the cell limit a new driver is sized up to its largest size instead (run 22:
+  # a 236-cell patch left room for 4 buffers, and an xor2_1 drove value[12] of the rotation tile at 2.2 ns).
+  set order [lsort -real -decreasing -index 2 [lmap {name sta_net} $long {list $name $sta_net [wire_load $sta_net]}]]
+  foreach item $order {
+    lassign $item name sta_net wire
     set net [sta::sta_to_db_net $sta_net]
     set driver [[$net getFirstOutput] getInst]
+    if {$count >= $budget} {
+      if {[$driver getName] ni $new_names || [next_size $driver] eq ""} continue
+      set from [[$driver getMaster] getName]
+      while {[set size [next_size $driver]] ne ""} { $driver swapMaster $size }
+      say "long wire: $name, [format %.3f $wire] pF, no buffer left, [$driver getName] sized from $from to [[$driver getMaster] getName]"
+      incr upsized
+      continue
+    }
     # A second buffer beside a wire buffer leaves the wire as long as before.
     if {[string match eco_wire_buffer_* [$driver getName]]} continue
     set own_driver [expr {[$driver getName] in $new_names}]
@@ -562,7 +570,7 @@ proc buffer_long_wires {} {
     incr buffered
     incr count
   }
-  if {$count} {
+  if {$count || $upsized} {
     dict for {name state} $base_status {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }

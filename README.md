@@ -65,68 +65,52 @@ and change documents. The new items were run by hand on run 19's final
 databases of both revisions and passed, and each selftest failed on its
 damaged copy, but no whole release run has included them.
 
-The RTL is frozen at commit 1a98da4 (P = 14, latency 23 cycles, 38,956
-synthesized cells, 30,902 without ABC's buffers). Its specification's
-section 7.1 states the freeze. The ECO revision is a patch in `eco/` that
-`make` applies to a copy of it, laid onto the base revision's routed
-database by the ECO stage.
+The RTL is frozen at commit f693507 (P = 14, latency 23 cycles, 38,845
+synthesized cells, 30,876 without ABC's buffers). Its specification's
+section 7.1 states the freeze. It is release 1.1's RTL with the reset
+mend (specification, section 2.2), so release 1.1's layouts are of the
+RTL before it. The ECO revision is a patch in `eco/` that `make` applies
+to a copy of it, laid onto the base revision's routed database by the ECO
+stage.
 
 ## Towards release 1.2
 
-Release 1.2 adds spare cells to the base revision and a third
-configuration, the metal-only ECO revision `sarez_scc_eco_metal`, which
-makes the same rounding change on those spares with metal and via layers
-alone. The placement ECO revision serves an approval of the change that
-comes before the base layers go to masks, and the metal-only revision one
-that comes after. The base also gets a designed buffer tree for the pixel
-reset. Main holds all of this, but no release run has been made of it, so
-release 1.2 does not exist yet and every figure in the targets table below
-is still release 1.1's (run 19, commit 34530a5). The state of the work is
-given in `runs/run20_spares.rst` and the following points.
+Release 1.2 carries three changes to release 1.1. Each reset now asserts
+on an edge of its own clock: both edges of the port pass a three-flop
+synchronizer, and an early copy closes the command FIFO's write port, the
+read tag counter and the SRAM enables one cycle ahead of the clear
+(specification, section 2.2, design review finding T1). The base revision
+gets spare cells and a designed buffer tree for the pixel reset. A third
+configuration, the metal-only ECO revision `sarez_scc_eco_metal`, makes
+the rounding change on those spares with metal and via layers alone. The
+placement ECO revision serves an approval of the change that comes before
+the base layers go to masks, and the metal-only revision one that comes
+after. No release run has passed yet, so release 1.2 does not exist, and
+every figure in the targets table below is still release 1.1's. Run 22
+(`runs/run22_release_1_2.rst`) gives the state of the work.
 
-* `make spare-mix` maps the patch's cones to the spare types alone and
-  counts them by grading tile: 262 cells (83, 97 and 82), and one flop,
-  on the stage 7+D and 8+D clock gates. `flow/spare_plan.tcl` holds the
-  counts, and CI fails while it differs from a fresh copy.
-* The `spares` stage places 1.5 times each tile's count, a wire buffer,
-  diodes and delay cells in each tile group, two flops under each touched
-  stage gate of each tile and a sparse grid of 20 groups: 1,033 cells of
-  11,171 um2, 0.50 points of utilization on run 19's placement
-  (specification, section 10.2). `make spare-inventory` lists them in the
-  hand-off.
-* The `reset_tree` stage replaces the placement repair's buffering of the
-  pixel reset with a designed tree under a 0.50 ns slew bound at the slow
-  corner (specification, section 2.2.1).
-* `make eco-metal` binds the patch to the spares and to the base gates
-  that the patch frees (the old adders, where they stood), maps the cones
-  for depth, repairs setup with free buffers and hold with spare delay
-  cells, and `make signoff` builds and judges the three configurations.
-
-Run 21 (`runs/run21_metal_eco.rst`, development builds, not a release)
-took run 20's base to its final database and through the sign-off
-command, which found the spares' supply pins on no net (global_connect
-passes over dont-touch cells) and one SRAM data pin 0.05 ns over its slew
-limit. With both fixed in the flow (commit 8cecb38), the rebuilt base
-passed every item of the sign-off command but `record`, whose area and
-power are still release 1.1's recorded figures (the spares and the reset
-tree add 2.2% of cell area); a release run with `RECORD=1` writes them
-anew. On that base:
-
-* the metal-only revision binds the patch to the spares and to the old
-  adders' freed gates with nothing added, moved or resized, and its
-  sign-off passes `equiv` (the bound spare flop keeps its name and pairs),
-  `frozen` (placement and base layers) and `bench`, but misses setup by
-  0.824 ns and the slew and capacitance limits on the rotation tile's
-  outputs, which cross round the tile's lower SRAM behind spare cells of
-  the smallest drive with every free buffer near them used. The first
-  build missed by 9.353 ns; the record gives the attempts between. The
-  next base needs a wire buffer for each output bit of each tile in its
-  spare plan.
-* the placement ECO met setup but failed `electrical` on one new cell's
-  net round the same SRAM. `flow/eco.tcl` now buffers such nets; built
-  again with it (240 cells added against the limit of 250, patch
-  endpoints +0.495 ns), it passed every item of the sign-off command but
-  `record` (section 9 of the record).
+* `make signoff RECORD=1` ran in a clean clone of commit 4aa6f07 on eight
+  threads. The base built to 0.000 ns of setup and +0.059 ns of hold at
+  the flow's last stage (43,067 cells, 54.09%), and all 19 of its project
+  steps passed. The sign-off command passed 28 items and failed
+  `parasitics`: a spare tie net, `spare_grade_hue_gain_5_tie_low_3_level`,
+  had 2 of its 9 pins apart from the tie since the first detailed route,
+  with no router marker and LVS clean. Its figures: setup +0.090 ns
+  (slow), hold +0.059 ns (fast), 53.2 mW on the workload, 0.09% IR drop,
+  no DRC violation.
+* The `route_eco` stage now finds every net that routing left open on its
+  extracted wires (`flow/spef_opens.py`), routes it again and stops if one
+  stays open (commit 9d2eb84). A development build of the base with it
+  closed that net in the stage's first round, with the same timing.
+* The metal-only revision needs more of some spare types than the plan
+  holds when its cones are mapped for depth. At commit 4aa6f07 the binder
+  stopped on 84 `nor2` for 83 free cells. It now takes an `a21oi` or
+  `o21ai` with two inputs joined for such a gate (commit 9e75f12), and the
+  cones are mapped with the spare plan's own script (commit 60b4178), which
+  on run 22's base routed to -0.721 ns against -1.764 ns for the depth
+  mapping. The misses are 16 endpoints of the hue gain sum stage, whose
+  channel is kept clear of spares, and one SRAM data pin 0.2 ps over its
+  slew limit.
 
 ## Targets
 
@@ -134,7 +118,7 @@ The following table gives each target of the specification with its
 measured figure in each revision of release 1.1. Every figure is from run
 19 (commit 34530a5), from the sign-off command's report or the named
 project check, with the metal fill in place. Main's head has changed the
-base since and has not been through a release run.
+RTL and the base since and has not been through a release run.
 
 | Target (specification) | Limit | Base revision | ECO revision |
 |---|---|---|---|
@@ -154,7 +138,7 @@ base since and has not been through a release run.
 | Metal density, every 800 um window of Metal2 to Metal5 | at least 25% | lowest 26.3% (Metal2); global 29.3, 33.1, 36.7, 40.7% | lowest 26.3% (Metal2); global 29.1, 32.9, 36.3, 40.4% |
 | Static IR drop | at most 3% per rail | 0.038% (VDD), 0.066% (VSS) | 0.038% (VDD), 0.066% (VSS) |
 | Full scan, six balanced chains | within one flop | 594 to 595 flops, every chain shifts | 594 to 595 flops, every chain shifts |
-| Size | about 31,000 cells | 30,902 synthesized without ABC buffers | 30,719 by the sign-off size count (base 30,898) |
+| Size | about 31,000 cells, at most 46,500 by the sign-off size check | 30,902 synthesized without ABC buffers | 30,719 by the sign-off size count (base 30,898) |
 | Grading channel density | below 60% of the channel's rows, routed | 48.9%, 54.8%, 36.5% (layout check) | 48.8%, 54.4%, 36.0% (layout check) |
 | ECO sum stage slack | at least 0.7 ns | +0.931 ns | consumed by the ECO |
 | ECO cells added plus moved | at most 250 | none | 230 by the sign-off goal (234 added, 0 moved, by `make eco-check`) |
