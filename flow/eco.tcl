@@ -494,8 +494,11 @@ global_route -end_incremental -allow_congestion
 # than 40 fF of wire on a patch path below the target slack gets a buffer beside its driver, which takes the
 # net's loads (only the new ones and the patch's sink pins where the driver is a base cell). This runs on
 # global-route estimates, and again on extracted wires after the first detailed route, because the estimates
-# came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop 10 cells short of the ECO's
-# limit, which leaves room for antenna diodes.
+# came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop short of the ECO's limit by
+# room for antenna diodes: run 19's ECO took 4 and run 22's none, and a 236-cell patch (run 22) left room
+# for only 4 buffers with 10 kept back, so that an xor2_1 drove value[12] of the rotation tile through 2.2 ns
+# of wire unbuffered.
+set diode_reserve 4
 set wire_limit 0.04
 # Any net that a new cell drives gets a buffer, whatever its path's slack, above this much wire: on run 21's
 # base with spares, eco_cell_121 drove 0.323 pF round the rotation tile's lower SRAM to value[0], over the
@@ -508,7 +511,7 @@ proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [s
 # Returns the number of buffers, whose nets it routes globally; the caller runs the detailed route.
 proc buffer_long_wires {} {
   global block new_names sink_pins buffered added base_status touched
-  set budget [expr {$::env(ECO_CELL_LIMIT) - 10 - [llength $added]}]
+  set budget [expr {$::env(ECO_CELL_LIMIT) - $::diode_reserve - [llength $added]}]
   set long [dict create]
   foreach path [endpoint_paths] {
     if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
@@ -531,11 +534,9 @@ proc buffer_long_wires {} {
   set before [net_terminals]
   set count 0
   set upsized 0
-  # Heaviest wires first. Past the cell limit a new driver is sized up to its largest size instead (run 22:
-  # a 236-cell patch left room for 4 buffers, and an xor2_1 drove value[12] of the rotation tile at 2.2 ns).
-  set order [lsort -real -decreasing -index 2 [lmap {name sta_net} $long {list $name $sta_net [wire_load $sta_net]}]]
-  foreach item $order {
-    lassign $item name sta_net wire
+  # Past the cell limit a new driver on a long wire is sized up to its largest size instead.
+  dict for {name sta_net} $long {
+    set wire [wire_load $sta_net]
     set net [sta::sta_to_db_net $sta_net]
     set driver [[$net getFirstOutput] getInst]
     if {$count >= $budget} {

@@ -3,9 +3,11 @@ Run 22: release 1.2, synchronous reset assertion and spares
 ==========================================================
 
 Run 22 lays out the RTL with the reset mend (commit f693507) together with
-the spare plan's wire buffers, builds both ECO revisions on it and judges
-all three configurations. It consists of a development build of the base in
-a clone of main (section 2) and the release run (section 3).
+the spare plan's wire buffers, builds the ECO revisions on it and judges
+them. It consists of a release run of commit 4aa6f07 (sections 2 and 3),
+which was stopped once it had shown three faults of the flow, and
+development builds of the fixes in clones of main (sections 4 to 6). It did
+not produce a release.
 
 1. Reset mend and its tests
 ===========================
@@ -98,3 +100,112 @@ of them ``buf_8`` wire buffers in the tile groups. The hue gain channel
 stayed clear of spares (46.3% at placement, 50.5% with them, against the
 limit of 47%). The reset tree reached the 139 ``RESET_B`` pins and one
 logic input at 0.337 ns of slew at the slow corner (bound 0.50 ns).
+
+3. Release run
+==============
+
+``make signoff RECORD=1 THREADS=8`` ran in a clean clone of commit 4aa6f07
+with an empty build folder from 10:07. Its steps are given in the
+following table.
+
+=================================  ==========================================
+Step                               Result
+=================================  ==========================================
+build (base to GDS, views)         passed, 5,234 s
+19 base project steps              all passed (scan shift through the six
+                                   chains of 600 flops, clock check, layout
+                                   targets, GDS layers, views, abstract
+                                   trial, ECO provision, timing without
+                                   fill, each with its selftest)
+base sign-off command              SIGNOFF FAIL, 28 passed, ``parasitics``
+                                   failed
+eco_build                          passed, 665 s, but -1.240 ns at
+                                   ``eco_final``
+eco_changes                        passed
+eco_changes_fail_on_bad_input      failed: the check passed a database
+                                   spoilt in fill
+=================================  ==========================================
+
+The run was stopped at 12:46, in the ECO revision's scan shift step, since
+every later result would be of a base and an ECO flow already known to need
+a fix. The record item wrote the base's figures to the clone's
+``runs/signoff.csv``, which was not taken into main.
+
+The base's sign-off figures were setup +0.090 ns (slow, func), hold +0.059
+ns (fast), 53.2 mW on the workload (typical), 0.09% IR drop, no DRC
+violation, LVS clean, 43,067 placed cells and 54.09% utilization. The
+project's clock check gave insertion delays of 2.394, 1.539 and 1.055 ns
+and skews of 0.453, 0.316 and 0.229 ns (slow, typical, fast), the layout
+check channel densities of 50.2%, 56.7% and 39.9% (rotation, hue gain, luma
+gain; limit 60%), and timing without the fill +0.141 ns of setup and +0.053
+ns of hold. The lowest 800 um window of Metal2 was 26.4%.
+
+``parasitics`` found one net with partial parasitics at every corner,
+``spare_grade_hue_gain_5_tie_low_3_level``. Its extracted resistor network
+joins the tie to 7 of its 9 pins, and the other two, the inputs of the
+spares ``spare_grade_hue_gain_5_09`` and ``_5_10``, only to each other. The
+same split is in the SPEF of every stage from ``route`` on, so the first
+detailed route left the net open, with no marker, and no later stage
+routed it again. LVS passed.
+
+The placement ECO missed setup by 1.240 ns at ``u_grade_rotation.value[12]``,
+behind ``eco_cell_220``, an ``xor2_1`` that drove 2.2 ns of wire. The
+patch has 236 cells, so the 250-cell limit left room for 4 wire buffers,
+and this net was not among the first four. The ECO also routed 41,938 nets
+again, so nearly all fill lay within 32 um of a changed route, and the
+fill item of the ECO check could no longer fail on its spoilt copy.
+
+4. Open nets
+============
+
+``flow/spef_opens.py`` reads a SPEF and lists every net whose resistor
+network leaves a pin apart. On the ``route`` stage's SPEF of this run it
+lists the tie net above (9 pins in 2 groups). The ``route_eco`` stage now
+routes every such net again and stops if one is still open after its own
+routing (commit 9d2eb84). Built again from ``route_repair`` in the
+development clone, the stage's first round found the net, routed it again,
+and no open net was left in any round, with the same timing (0.000 ns,
++0.059 ns, 43,067 cells).
+
+5. Placement ECO
+================
+
+``flow/eco.tcl`` now buffers the heaviest long wires first, and past the
+cell limit sizes a new driver on a long wire up to its largest size
+(commit 0fd9455).
+
+6. Metal-only ECO
+=================
+
+In the development build of commit 4aa6f07 the binder stopped on 84
+``nor2`` gates for 83 free cells, so the release run would not have built
+the metal-only revision either. The binder now
+takes a free ``a21oi`` or ``o21ai`` with two inputs joined for a ``nor2``
+or ``nand2`` short of free cells (commit 9e75f12). Two mappings of the
+patch's cones were then built on the release run's final database
+(byte-identical in both clones), on four threads, and are given in the
+following table.
+
+=========================  =====================  ========================
+Item                       Depth first (&sopb)    Spare plan's mapping
+=========================  =====================  ========================
+gates bound                448 (140 freed)        268 (120 freed)
+gates on the sparse grid   59                     2
+deepest path               11 gates               20 gates
+largest distance           1,566.4 um             151.0 um
+free buffers taken         60                     48
+worst, global-route est.   -1.146 ns              -0.739 ns
+worst, ``eco_final``       -1.764 ns (TNS -35.1)  -0.721 ns (TNS -4.2)
+=========================  =====================  ========================
+
+The depth-first mapping needs more of some types than the plan holds near
+the tiles, so it spills onto the grid. The flow now maps with the spare
+plan's own script (commit 60b4178). The sign-off command on that build was
+stopped after 18 checks: ``equiv``, ``frozen``, ``bench``, ``parasitics``,
+``crossings`` and ``structure`` passed, ``slack`` failed (-0.721 ns,
+``u_grade_hue_gain.term_7[11]`` to ``value[5]``, 16 of 7,770 endpoints
+missing by 4.244 ns in all) and ``electrical`` failed on one pin
+(``u_grade_rotation.u_bank0.u_sram/A_DIN[7]``, 0.5954 ns of slew against
+0.5952 ns). Every miss is on the hue gain sum stage, whose channel is kept
+clear of spares (46.3% at placement, 50.5% with them, against the 47%
+admission limit), so its gates sit on spares outside the channel.
