@@ -590,6 +590,7 @@ proc buffer_long_wires {} {
     }
   }
   global_route -end_incremental -allow_congestion
+  set ::sized_drivers $upsized
   return $count
 }
 
@@ -610,8 +611,9 @@ read_extracted {slow fast} $out/extracted
 remove_metal_fill
 set slack_extracted [worst_endpoint_slack]
 set placed [buffer_long_wires]
-if {$placed} { detailed_route {*}$route_args }
-say "wire buffers on extracted wires: $placed, worst patch endpoint before them [format %.3f $slack_extracted] ns"
+if {$placed || $sized_drivers} { detailed_route {*}$route_args }
+say "wire buffers on extracted wires: $placed, drivers sized up $sized_drivers, worst patch endpoint before them\
+  [format %.3f $slack_extracted] ns"
 file delete -force $out/extracted
 
 # ---- antennas -------------------------------------------------------------------------------------------------
