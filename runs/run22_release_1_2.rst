@@ -167,12 +167,49 @@ development clone, the stage's first round found the net, routed it again,
 and no open net was left in any round, with the same timing (0.000 ns,
 +0.059 ns, 43,067 cells).
 
+The sign-off command on that base (``signoff run signoff/sarez_scc.toml -j
+6``, not a ``RECORD=1`` run) passed 29 items, ``parasitics`` among them,
+and failed only ``record``: 274 excepted endpoints against the 278 that
+release 1.1 recorded. The reset ports now reach the data pins of the first
+synchronizer flops instead of the reset pins of both, which is the likely
+cause, not traced. Its other figures equal the release
+run's.
+
 5. Placement ECO
 ================
 
-``flow/eco.tcl`` now buffers the heaviest long wires first, and past the
-cell limit sizes a new driver on a long wire up to its largest size
-(commit 0fd9455).
+The ECO stage buffers long wires on the patch's paths only up to the
+250-cell limit less a reserve for antenna diodes. With the reserve cut from
+10 to 4 cells (run 19's ECO took 4 diodes, this run's none), and a new
+driver sized up to its largest size once the buffers run out, the stage was
+built three times on the development base, as given in the following
+table.
+
+=========================================  ==========  ===========================
+Build                                      eco_final   Note
+=========================================  ==========  ===========================
+release run, commit 4aa6f07 (4 buffers)    -1.240 ns   rotation ``value[12]``
+heaviest wires first (0fd9455)             not routed  4 buffers off the critical
+                                                       nets, -1.814 ns estimated
+path order, 10 buffers (006dde5)           stopped     20 nets left unrouted after
+                                                       a sizing-only round
+the same, that round routed (707e457)      -0.105 ns   TNS -0.166 ns, 4 endpoints
+=========================================  ==========  ===========================
+
+The last build put 10 wire buffers in on global-route estimates (-1.814 to
+-0.084 ns) and sized 2 of them up on extracted wires. It misses at
+``u_grade_luma_gain.value[14]`` (-0.105 ns), whose last stage is an
+``xor2_1`` with 1.45 ns on a long wire, and three hue gain endpoints by at
+most 0.035 ns. The sign-off command found it 0.105 ns short at 4 of 7,771
+endpoints and 6 pins over the kit's slew limit, the worst
+``u_grade_rotation.value[5]`` at 3.309 ns against 2.507 ns behind
+``eco_cell_205``, whose long wire got no buffer. The patch has more long
+wires than the limit leaves buffers for, so the placement ECO needs fewer
+patch cells or stronger new gates from its mapping, which this run did not
+try. The ECO checks passed on it with 841 nets routed again, and
+the fill item's selftest failed its spoilt copy as it should, so the mass
+reroute of the release run, on the base with the open net, was not seen
+again. Its cause was not traced.
 
 6. Metal-only ECO
 =================

@@ -34,6 +34,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 19     34530a5     14        final      42,141       0.000      0.000      +0.053    0      0            2,224,320 (53.7%)
 20     7e41d85     14        route      43,091       -0.226     -0.424     +0.044    0      0            2,224,320 (54.2%)
 21     7e41d85     14        final      43,253       0.000      0.000      +0.053    0      0            2,224,320 (54.3%)
+22     4aa6f07     14        final      43,067       0.000      0.000      +0.059    0      0            2,224,320 (54.1%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -68,6 +69,10 @@ revisions with the fill, but one project step failed on the abstract's pin
 34530a5, which adds the views fix. Every stage and every sign-off figure
 repeated run 18's, all 37 steps passed, and its figures are in
 ``signoff.csv``.
+Run 22 is the release run of commit 4aa6f07, the first layout of the RTL
+with the reset mend, stopped after the base's sign-off and the placement
+ECO's build. Its row is the base's final stage, which a development build
+of the same commit repeated byte for byte. It is not a release.
 
 The records are:
 
@@ -120,3 +125,7 @@ The records are:
 * ``run21_metal_eco.rst``: run 20's base to its final database and its
   sign-off, the metal-only ECO on it, the attempts at its timing on spares,
   and a base trial with the spare plan of the depth mapping.
+* ``run22_release_1_2.rst``: the reset mend and its tests, the release run
+  of commit 4aa6f07 and what stopped it (an open spare tie net, the
+  placement ECO's setup), and development builds of the fixes, the
+  metal-only ECO's two mappings among them.

@@ -10,14 +10,14 @@ key. The six curves live in twelve 256x32 SRAMs, a live and a shadow bank of
 each, loaded over a register ring on its own 25 MHz clock and swapped at a
 start of frame.
 
-![Floorplan of run 20 by unit](runs/floorplan_run20.png)
+![Floorplan of run 22 by unit](runs/floorplan_run22.png)
 
-The picture is the floorplan of the base revision in run 20 (commit
-7e41d85, a development build of main, not a release), drawn by `make
+The picture is the floorplan of the base revision in run 22 (the
+development build of commit 9d2eb84, not a release), drawn by `make
 floorplan-picture` from its routed database: the twelve SRAMs by curve and
 bank with their pin edges, the standard cells by unit, the ring region,
 the pixel clock's trunk and designed tree down to the taps, the pins by
-edge and the spare cells. Pixels enter on the west edge, pass the
+edge and the 1,093 spare cells. Pixels enter on the west edge, pass the
 converter, the qualifier tiles and the middle band's qualifier and grading
 logic, and leave through the back-converter and blend on the east edge.
 The routed and filled GDS of release 1.1 is `runs/layout_run19.png`.
@@ -93,24 +93,26 @@ every figure in the targets table below is still release 1.1's. Run 22
   threads. The base built to 0.000 ns of setup and +0.059 ns of hold at
   the flow's last stage (43,067 cells, 54.09%), and all 19 of its project
   steps passed. The sign-off command passed 28 items and failed
-  `parasitics`: a spare tie net, `spare_grade_hue_gain_5_tie_low_3_level`,
-  had 2 of its 9 pins apart from the tie since the first detailed route,
-  with no router marker and LVS clean. Its figures: setup +0.090 ns
-  (slow), hold +0.059 ns (fast), 53.2 mW on the workload, 0.09% IR drop,
-  no DRC violation.
+  `parasitics`: a spare tie net had 2 of its 9 pins apart from the tie
+  since the first detailed route, with no router marker and LVS clean. The
+  placement ECO on it missed setup by 1.240 ns, and the run was stopped.
 * The `route_eco` stage now finds every net that routing left open on its
   extracted wires (`flow/spef_opens.py`), routes it again and stops if one
-  stays open (commit 9d2eb84). A development build of the base with it
-  closed that net in the stage's first round, with the same timing.
-* The metal-only revision needs more of some spare types than the plan
-  holds when its cones are mapped for depth. At commit 4aa6f07 the binder
-  stopped on 84 `nor2` for 83 free cells. It now takes an `a21oi` or
-  `o21ai` with two inputs joined for such a gate (commit 9e75f12), and the
-  cones are mapped with the spare plan's own script (commit 60b4178), which
-  on run 22's base routed to -0.721 ns against -1.764 ns for the depth
-  mapping. The misses are 16 endpoints of the hue gain sum stage, whose
-  channel is kept clear of spares, and one SRAM data pin 0.2 ps over its
-  slew limit.
+  stays open. A development build of the base with it passed every item
+  of the sign-off command but `record`, whose excepted endpoints are still
+  release 1.1's recorded figure until a `RECORD=1` run: setup +0.090 ns
+  (slow), hold +0.059 ns (fast), 53.2 mW on the workload, 0.09% IR drop.
+* The placement ECO now keeps 4 cells for antenna diodes instead of 10,
+  so its 236-cell patch has room for 10 wire buffers, and sizes a new
+  driver up once they run out. On the development base it misses setup by
+  0.105 ns (4 endpoints) and the slew limit at 6 pins behind new cells
+  whose long wires got no buffer, and its ECO checks pass.
+* The metal-only revision maps its cones with the spare plan's own script,
+  and the binder takes an `a21oi` or `o21ai` with two inputs joined for a
+  `nor2` or `nand2` short of free cells. On the development base it misses
+  setup by 0.721 ns (16 endpoints of the hue gain sum stage, whose channel
+  is kept clear of spares) and the slew limit on one SRAM data pin by
+  0.2 ps.
 
 ## Targets
 
@@ -151,11 +153,10 @@ RTL and the base since and has not been through a release run.
 
 Each miss stands in `signoff/pending` under the name of its step in `make
 signoff`, with its figure and cause. Release 1.1 has none. The list holds
-four rows for the work towards release 1.2, from run 21: the `record`
-item of the base and of the placement ECO (`signoff`, `signoff_eco`),
-which a `RECORD=1` run rewrites, and the metal-only revision's setup and
-electrical misses (`eco_metal_build`, `signoff_eco_metal`). Run 21's base
-passed the `eco_provision` step.
+three rows for the work towards release 1.2, from run 22: the base's
+`record` item, which a `RECORD=1` run rewrites (`signoff`), and the setup
+and slew misses of the placement ECO and of the metal-only revision
+(`signoff_eco`, `signoff_eco_metal`).
 
 The following weaknesses are known and are not misses of a target.
 
