@@ -240,7 +240,8 @@ eco-rtl`, on the ECO revision (`signoff/sarez_scc_eco.toml`) with a run of
 the ECO bench on the base RTL that must fail, the port proofs of the last
 surviving mutant and of one that must fail and the proof of the table
 read-back's multicycle paths with its failing variant (`make formal`), the
-four-state reset check, the flow through placement with its checks (unconstrained endpoints, unmatched
+four-state reset check, the reset race bench and its selftest, the flow
+through placement with its checks (unconstrained endpoints, unmatched
 constraints, macro legality, supply connection, floorplan targets), and
 `signoff run --early` on the placed database, and ends with a pass and fail
 count.
@@ -255,7 +256,7 @@ twelve macros' words, the setup and hold of the macro pins, the read tag and
 a read-back after each table read. `RTL_DIR=` gives it another copy of the
 RTL. `make reset-race-selftest` runs it on a copy of the RTL with the reset
 mend taken out again (`tb/reset_mend.patch`, applied in reverse) and passes
-when it fails there (17 of 339 cases at commit 8072c5e). Both are CI steps.
+when it fails there (17 of 339 cases fail in run 22). Both are CI steps.
 
 ## Sign-off
 
