@@ -497,8 +497,8 @@ global_route -end_incremental -allow_congestion
 # came out up to 0.6 ns better than the extraction on detoured nets. Buffers stop short of the ECO's limit by
 # room for antenna diodes: run 19's ECO took 4 and run 22's none, and a 236-cell patch (run 22) left room
 # for only 4 buffers with 10 kept back, so that an xor2_1 drove value[12] of the rotation tile through 2.2 ns
-# of wire unbuffered.
-set diode_reserve 4
+# of wire unbuffered. A diode past the limit fails the ECO's cell goal.
+set diode_reserve 2
 set wire_limit 0.04
 # Any net that a new cell drives gets a buffer, whatever its path's slack, above this much wire: on run 21's
 # base with spares, eco_cell_121 drove 0.323 pF round the rotation tile's lower SRAM to value[0], over the
@@ -512,15 +512,9 @@ proc wire_load {net} { return [sta::capacitance_sta_ui [$net wire_capacitance [s
 proc buffer_long_wires {} {
   global block new_names sink_pins buffered added base_status touched
   set budget [expr {$::env(ECO_CELL_LIMIT) - $::diode_reserve - [llength $added]}]
+  # The kit's slew and load limits bind whatever the slack, so the nets over the electrical limit come first
+  # (run 22: with the paths' nets first, 6 pins behind new cells ended over 2.5 ns of slew).
   set long [dict create]
-  foreach path [endpoint_paths] {
-    if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
-    foreach pin [[$path path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && [wire_load $net] > $::wire_limit} { dict set long [get_full_name $net] $net }
-    }
-  }
   foreach name $new_names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
@@ -528,6 +522,14 @@ proc buffer_long_wires {} {
       if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
       set net [get_nets -quiet [list [[$it getNet] getName]]]
       if {$net ne "" && [wire_load $net] > $::electrical_wire_limit} { dict set long [get_full_name $net] $net }
+    }
+  }
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [wire_load $net] > $::wire_limit} { dict set long [get_full_name $net] $net }
     }
   }
   global_route -start_incremental
