@@ -193,20 +193,30 @@ heaviest wires first (0fd9455)             not routed  4 buffers off the critica
                                                        nets, -1.814 ns estimated
 path order, 10 buffers (006dde5)           stopped     20 nets left unrouted after
                                                        a sizing-only round
-the same, that round routed (707e457)      -0.105 ns   TNS -0.166 ns, 4 endpoints
+the same, that round routed (707e457)      -0.105 ns   TNS -0.166 ns, 4 endpoints,
+                                                       6 pins over the slew limit
+heavy new nets first, 12 buffers (6eb5f3e)  -0.137 ns   TNS -1.083 ns, 16 endpoints,
+                                                       ``electrical`` passes
 =========================================  ==========  ===========================
 
 The last build put 10 wire buffers in on global-route estimates (-1.814 to
 -0.084 ns) and sized 2 of them up on extracted wires. It misses at
 ``u_grade_luma_gain.value[14]`` (-0.105 ns), whose last stage is an
 ``xor2_1`` with 1.45 ns on a long wire, and three hue gain endpoints by at
-most 0.035 ns. The sign-off command found it 0.105 ns short at 4 of 7,771
-endpoints and 6 pins over the kit's slew limit, the worst
-``u_grade_rotation.value[5]`` at 3.309 ns against 2.507 ns behind
-``eco_cell_205``, whose long wire got no buffer. The patch has more long
-wires than the limit leaves buffers for, so the placement ECO needs fewer
-patch cells or stronger new gates from its mapping, which this run did not
-try. The ECO checks passed on it with 841 nets routed again, and
+most 0.035 ns. Its sign-off, stopped after 23 checks, passed ``equiv``,
+``frozen``, ``bench``, ``parasitics`` and ``gatesim`` among them, and found
+it 0.105 ns short at 4 of 7,771 endpoints and 6 pins over the kit's slew
+limit, the worst ``u_grade_rotation.value[5]`` at 3.309 ns against 2.507 ns
+behind ``eco_cell_205``, whose long wire got no buffer. The kit's limits
+bind whatever the slack, so the new cells' nets over 0.15 pF now come first
+and 2 cells are kept for diodes (commit 6eb5f3e). That build put 6 buffers
+on heavy new nets and 6 on the paths (-1.814 to -0.184 ns on estimates)
+and ended at -0.137 ns, 16 endpoints of the hue gain sum stage, with
+``electrical`` passing (``signoff run --only electrical,slack``). The patch
+has more long wires than the limit leaves buffers for, so the placement
+ECO needs fewer patch cells or stronger new gates from its mapping, which
+this run did not try. The ECO checks passed on the build of 707e457 with
+841 nets routed again, and
 the fill item's selftest failed its spoilt copy as it should, so the mass
 reroute of the release run, on the base with the open net, was not seen
 again. Its cause was not traced.

@@ -102,11 +102,12 @@ every figure in the targets table below is still release 1.1's. Run 22
   of the sign-off command but `record`, whose excepted endpoints are still
   release 1.1's recorded figure until a `RECORD=1` run: setup +0.090 ns
   (slow), hold +0.059 ns (fast), 53.2 mW on the workload, 0.09% IR drop.
-* The placement ECO now keeps 4 cells for antenna diodes instead of 10,
-  so its 236-cell patch has room for 10 wire buffers, and sizes a new
-  driver up once they run out. On the development base it misses setup by
-  0.105 ns (4 endpoints) and the slew limit at 6 pins behind new cells
-  whose long wires got no buffer, and its ECO checks pass.
+* The placement ECO now keeps 2 cells for antenna diodes instead of 10,
+  so its 236-cell patch has room for 12 wire buffers, buffers the new
+  cells' heaviest nets before the paths' long wires, and sizes a new
+  driver up once the buffers run out. On the development base it passes
+  `electrical` and misses setup by 0.137 ns (16 endpoints of the hue gain
+  sum stage).
 * The metal-only revision maps its cones with the spare plan's own script,
   and the binder takes an `a21oi` or `o21ai` with two inputs joined for a
   `nor2` or `nand2` short of free cells. On the development base it misses
