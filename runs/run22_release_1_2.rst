@@ -256,3 +256,22 @@ missing by 4.244 ns in all) and ``electrical`` failed on one pin
 0.5952 ns). Every miss is on the hue gain sum stage, whose channel is kept
 clear of spares (46.3% at placement, 50.5% with them, against the 47%
 admission limit), so its gates sit on spares outside the channel.
+
+7. Open after run 22
+====================
+
+* No release run has passed, so release 1.2 does not exist. The next one
+  must start from an empty build folder at a commit with the fixes above;
+  the base's ``record`` item then takes the new figures.
+* The placement ECO misses setup by 0.137 ns on the hue gain sum stage,
+  and the metal-only revision by 0.721 ns on the same stage, whose channel
+  stays clear of spares.
+* Not run on the development builds: the whole ``make signoff`` (the
+  project's ECO checks ran on the placement ECO of commit 707e457 only, and
+  no hand-off views, GDS layer check or timing without fill were made of
+  either ECO revision), and the sign-off command's ``drc``, ``lvs``, ``ir``
+  and ``record`` on either ECO revision.
+* The mass reroute of the release run's placement ECO (41,938 nets) was
+  not traced to its cause.
+* The reset race bench cannot tell what the early reset copy adds over
+  synchronous assertion alone (section 1).
