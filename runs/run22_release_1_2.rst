@@ -269,8 +269,9 @@ admission limit), so its gates sit on spares outside the channel.
 * Not run on the development builds: the whole ``make signoff`` (the
   project's ECO checks ran on the placement ECO of commit 707e457 only, and
   no hand-off views, GDS layer check or timing without fill were made of
-  either ECO revision), and the sign-off command's ``drc``, ``lvs``, ``ir``
-  and ``record`` on either ECO revision.
+  either ECO revision), and the sign-off command's ``drc``, ``lvs``, ``ir``,
+  ``routing``, ``rtl``, ``mutants``, ``goals`` and ``record`` on either ECO
+  revision.
 * The mass reroute of the release run's placement ECO (41,938 nets) was
   not traced to its cause.
 * The reset race bench cannot tell what the early reset copy adds over
