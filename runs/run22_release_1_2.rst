@@ -5,7 +5,7 @@ Run 22: release 1.2, synchronous reset assertion and spares
 Run 22 lays out the RTL with the reset mend (commit f693507) together with
 the spare plan's wire buffers, builds the ECO revisions on it and judges
 them. It consists of a release run of commit 4aa6f07 (sections 2 and 3),
-which was stopped once it had shown three faults of the flow, and
+which was stopped once it had shown faults of the flow, and
 development builds of the fixes in clones of main (sections 4 to 6). It did
 not produce a release.
 
