@@ -212,7 +212,10 @@ bind whatever the slack, so the new cells' nets over 0.15 pF now come first
 and 2 cells are kept for diodes (commit 6eb5f3e). That build put 6 buffers
 on heavy new nets and 6 on the paths (-1.814 to -0.184 ns on estimates)
 and ended at -0.137 ns, 16 endpoints of the hue gain sum stage, with
-``electrical`` passing (``signoff run --only electrical,slack``). The patch
+``electrical`` passing (``signoff run --only electrical,slack``). A further
+step that sized every new gate on a failing path up one step once the
+buffers ran out sized none, because those gates (``o21ai_1``, ``nand3_1``)
+have no larger size in the kit, and it was not kept. The patch
 has more long wires than the limit leaves buffers for, so the placement
 ECO needs fewer patch cells or stronger new gates from its mapping, which
 this run did not try. The ECO checks passed on the build of 707e457 with
