@@ -48,8 +48,9 @@ balance                                touched nets routed again
 route_repair  flow/route_repair.tcl    two rounds of repair on wires extracted by
                                        flow/extract.tcl, touched nets routed again
 route_eco     flow/route_shift.tcl,    hold repair in scan shift, then nets over a slew,
-              flow/route_eco.tcl       load or fanout limit get a stronger driver and
-                                       setup misses are repaired, on extracted wires
+              flow/route_eco.tcl,      load or fanout limit get a stronger driver and
+              flow/spef_opens.py       setup misses are repaired, on extracted wires;
+                                       nets that routing left open are routed again
 final         flow/final.tcl,          fill cells, database, DEF, netlist, SDF, then the
               flow/stream.py           GDS streamed by KLayout
 views         flow/views.tcl           per revision: GDS, LEF, netlist, Liberty and SPEF
@@ -171,7 +172,13 @@ routed afresh under their wide-wire rule in every round, since the router
 breaks kept wide wires (DRT-0206). The incremental global route there runs
 without the capacity reduction of the full global route. With it, touched
 nets were sent round the route's own overflow, one of them about 700 um.
-Each ``route_eco`` round also repairs setup under a 0.01 ns margin, and hold
+Each ``route_eco`` round first reads the extracted wires of its input for
+nets whose resistor network leaves a pin apart from the rest
+(``flow/spef_opens.py``), destroys their wires and routes them again with
+the touched nets, and stops if such a net is left after its own routing.
+The detailed router can end without a marker and leave a net in two pieces
+(run 22: a spare tie net from the first detailed route on). Each
+``route_eco`` round also repairs setup under a 0.01 ns margin, and hold
 misses, because the shift session's hold buffers lengthen functional paths
 after the last repair round. An endpoint that still misses at the start of a
 round gets 0.15 ns more setup uncertainty there, since its fix in the round
@@ -374,10 +381,12 @@ registers above its upper SRAM go around the macro, which placement
 estimates do not see. A net of more than 40 fF on such a path therefore gets
 a buffer beside its driver, first on global-route estimates and again on
 the extracted wires after the first detailed route, with the buffers held
-10 cells under ``ECO_CELL_LIMIT``. Any net that a new cell drives with
-more than 0.15 pF of wire gets one too, whatever its path's slack (run 21:
-a new cell drove 0.323 pF round an SRAM, over the kit's 300 fF limit, on a
-path with slack to spare). Antenna violations get the diodes of
+2 cells under ``ECO_CELL_LIMIT`` for antenna diodes. Any net that a new
+cell drives with more than 0.15 pF of wire gets one first, whatever its
+path's slack, because the kit's slew and load limits bind regardless (run
+21: a new cell drove 0.323 pF round an SRAM, over the kit's 300 fF limit,
+on a path with slack to spare). Once the buffers run out, the new driver
+of a remaining long wire is sized up to its largest size. Antenna violations get the diodes of
 section 6, named ``eco_antenna_N``. Only violations that the base database
 lacks are repaired, because the base's
 own violations belong to its flow and their diodes would count against the
