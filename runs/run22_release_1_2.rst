@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 22: release 1.2, synchronous reset assertion and spares
-==========================================================
+===========================================================
 
 Run 22 lays out the RTL with the reset mend (commit f693507) together with
 the spare plan's wire buffers, builds the ECO revisions on it and judges
@@ -195,7 +195,7 @@ path order, 10 buffers (006dde5)           stopped     20 nets left unrouted aft
                                                        a sizing-only round
 the same, that round routed (707e457)      -0.105 ns   TNS -0.166 ns, 4 endpoints,
                                                        6 pins over the slew limit
-heavy new nets first, 12 buffers (6eb5f3e)  -0.137 ns   TNS -1.083 ns, 16 endpoints,
+heavy nets first, 12 buffers (6eb5f3e)     -0.137 ns   TNS -1.083 ns, 16 endpoints,
                                                        ``electrical`` passes
 =========================================  ==========  ===========================
 
