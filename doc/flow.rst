@@ -375,8 +375,12 @@ changed or moved are destroyed, and only those nets are routed again, by
 edits and ``detailed_route``.
 
 Every new gate on a path that ends below +0.3 ns of setup slack on a patch
-endpoint takes the next size of its family, on placement estimates, and
-base cells are never resized. Wires from a tile's channel to the value
+endpoint is tried, on placement estimates, at each size of its family that
+the flow may use, and keeps the size that gives the patch's endpoints the
+best worst slack, then the best total negative slack, without a new slew or
+load violation. Base cells are never resized. Sizing each such gate one
+step up, as the stage did before, also sized loads of a gate that has no
+larger size, and slowed it (run 22's development build). Wires from a tile's channel to the value
 registers above its upper SRAM go around the macro, which placement
 estimates do not see. A net of more than 40 fF on such a path therefore gets
 a buffer beside its driver, first on global-route estimates and again on
@@ -386,7 +390,10 @@ cell drives with more than 0.15 pF of wire gets one first, whatever its
 path's slack, because the kit's slew and load limits bind regardless (run
 21: a new cell drove 0.323 pF round an SRAM, over the kit's 300 fF limit,
 on a path with slack to spare). Once the buffers run out, the new driver
-of a remaining long wire is sized up to its largest size. Antenna violations get the diodes of
+of a remaining long wire is sized up to its largest size. After the first
+detailed route the stage tries the sizes once more on the extracted wires,
+legalizes the changed gates with the base locked and routes their nets
+again. Antenna violations then get the diodes of
 section 6, named ``eco_antenna_N``. Only violations that the base database
 lacks are repaired, because the base's
 own violations belong to its flow and their diodes would count against the

@@ -397,9 +397,12 @@ dict for {name state} $base_status {
 detailed_placement
 
 # ---- setup on the patch's endpoints ----------------------------------------------------------------------------
-# Every new gate on a path that ends below the target slack on a patch endpoint takes the next size of its
-# family, in a few rounds with fresh placement estimates in between. Base cells are never resized, because
-# the check of moved cells would count them. The target leaves room for the routed wires.
+# Every new gate on a path that ends below the target slack on a patch endpoint is tried at each size of its
+# family and keeps the one that gives the patch's endpoints the best worst slack, then the best total negative
+# slack, without a new slew or load violation. Base cells are never resized, because the check of moved cells
+# would count them. The target leaves room for the routed wires. Sizing every such gate one step up, as the
+# stage did before, sized two buffers behind an xnor2_1, which has no larger size, from buf_2 to buf_16, and
+# their 0.032 pF put 0.918 ns on the xnor2 (run 22's development build, hue gain sum stage, -0.137 ns).
 set endpoint_pins {}
 foreach item $patch_connects { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/[lindex $item 1]"] }
 foreach item $patch_registers { lappend endpoint_pins [get_pins -quiet "[lindex $item 0]/D"] }
@@ -429,30 +432,94 @@ proc next_size {inst} {
 
 proc worst_endpoint_slack {} { return [sta::time_sta_ui [[lindex [endpoint_paths] 0] slack]] }
 
+# Every size of the gate's family that the flow may use, the gate's own among them.
+proc family_masters {inst} {
+  if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { return {} }
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} [[$inst getMaster] getName] -> family size]} { return {} }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp "^${family}_(\\d+)\$" [$master getName]] || [$master getName] in $::DONT_USE_CELLS} continue
+      lappend found $master
+    }
+  }
+  return $found
+}
+
+# Worst slack and total negative slack of the patch's endpoints.
+proc patch_score {} {
+  set worst 1e9
+  set total 0.0
+  foreach path [endpoint_paths] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$slack < $worst} { set worst $slack }
+    if {$slack < 0} { set total [expr {$total + $slack}] }
+  }
+  return [list $worst $total]
+}
+
+proc score_better {a b} {
+  lassign $a a_worst a_total
+  lassign $b b_worst b_total
+  if {$a_worst > $b_worst + 0.001} { return 1 }
+  if {$a_worst < $b_worst - 0.001} { return 0 }
+  return [expr {$a_total > $b_total + 0.001}]
+}
+
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Tries the sizes of the new gates on the paths under the target, in rounds until one changes nothing, and
+# returns the number of gates whose size changed. The timer follows each swap on the parasitics in hand.
+proc tune_new_gates {rounds} {
+  global block new_names
+  set changed [dict create]
+  set electrical [electrical_violations]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set score [patch_score]
+    set candidates {}
+    foreach path [endpoint_paths] {
+      if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
+      foreach pin [[$path path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst getName] ni $new_names || $inst in $candidates} continue
+        if {[llength [family_masters $inst]] > 1} { lappend candidates $inst }
+      }
+    }
+    set moves 0
+    foreach inst $candidates {
+      set from [$inst getMaster]
+      set best $from
+      foreach master [family_masters $inst] {
+        if {$master eq $from} continue
+        $inst swapMaster $master
+        set trial [patch_score]
+        if {[score_better $trial $score] && [electrical_violations] <= $electrical} {
+          set best $master
+          set score $trial
+        }
+      }
+      if {[$inst getMaster] ne $best} { $inst swapMaster $best }
+      if {$best ne $from} {
+        incr moves
+        dict set changed [$inst getName] 1
+      }
+    }
+    say "sizing round [expr {$round + 1}]: [llength $candidates] gates tried, $moves changed, worst patch endpoint\
+      [format %.3f [lindex $score 0]] ns, total [format %.3f [lindex $score 1]] ns"
+    if {!$moves} break
+  }
+  return [dict size $changed]
+}
+
 set setup_target 0.3
 estimate_parasitics -placement
 set slack_before [worst_endpoint_slack]
-set sized 0
-set rounds 0
-while {$rounds < 3} {
-  set weak {}
-  foreach path [endpoint_paths] {
-    if {[sta::time_sta_ui [$path slack]] >= $setup_target} break
-    foreach pin [[$path path] pins] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [$inst getName] ni $new_names || $inst in $weak || [next_size $inst] eq ""} continue
-      lappend weak $inst
-    }
-  }
-  if {![llength $weak]} break
-  foreach inst $weak { $inst swapMaster [next_size $inst] }
-  incr sized [llength $weak]
-  incr rounds
-  estimate_parasitics -placement
-}
-say "new gates sized up for setup: $sized in $rounds rounds, worst patch endpoint [format %.3f $slack_before] ->\
+set sized [tune_new_gates 4]
+say "new gates sized for setup: $sized, worst patch endpoint [format %.3f $slack_before] ->\
   [format %.3f [worst_endpoint_slack]] ns on placement estimates"
 detailed_placement
 dict for {name state} $base_status {
@@ -606,18 +673,6 @@ say "wire buffers on global-route estimates: $placed, worst patch endpoint [form
 set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
 detailed_route {*}$route_args
 
-file mkdir $out/extracted
-refill_around $base_fill [changed_route_boxes $block $base_block $base_wire_states]
-write_extracted {slow fast} $out/extracted
-read_extracted {slow fast} $out/extracted
-remove_metal_fill
-set slack_extracted [worst_endpoint_slack]
-set placed [buffer_long_wires]
-if {$placed || $sized_drivers} { detailed_route {*}$route_args }
-say "wire buffers on extracted wires: $placed, drivers sized up $sized_drivers, worst patch endpoint before them\
-  [format %.3f $slack_extracted] ns"
-file delete -force $out/extracted
-
 # ---- antennas -------------------------------------------------------------------------------------------------
 # repair_antennas crashed on this database (in its diode placement), in this session and in a fresh one,
 # so a diode goes beside each gate pin over the ratio and its net is routed again like the patch
@@ -641,6 +696,54 @@ proc own_antenna_report {report own} {
   close $fh
   return $count
 }
+
+# New and resized cells are legalized with the base locked, and every net whose pins changed or moved loses its
+# wires, inside an incremental global route that the caller opened with the terminals in $before.
+proc legalize_and_release {before} {
+  global block base_status touched
+  dict for {name state} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name state} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+  global_connect
+  dict for {name terms} [net_terminals] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched $name
+  }
+}
+
+# ---- sizing on extracted wires ---------------------------------------------------------------------------------
+# The sizes are tried again on the extracted wires, whose detours the placement estimates miss, and the changed
+# gates are legalized and their nets routed again, once. On run 22's development base this pass took the
+# extracted -0.369 ns to +0.020 ns and the routed result was -0.013 ns. Repeating the pass on fresh
+# extractions did not converge there: each reroute moved the worst endpoint by up to 0.2 ns, and the antenna
+# violations that the passes' sizing left on the hue gain select nets took 6 diodes, past the cell limit
+# (runs/run23_eco_sizing.rst).
+file mkdir $out/extracted
+refill_around $base_fill [changed_route_boxes $block $base_block $base_wire_states]
+write_extracted {slow fast} $out/extracted
+read_extracted {slow fast} $out/extracted
+remove_metal_fill
+set slack_extracted [worst_endpoint_slack]
+set placed [buffer_long_wires]
+global_route -start_incremental
+set before [net_terminals]
+set retuned [tune_new_gates 3]
+if {$retuned} { legalize_and_release $before }
+global_route -end_incremental -allow_congestion
+if {$placed || $sized_drivers || $retuned} { detailed_route {*}$route_args }
+say "wire buffers on extracted wires: $placed, drivers sized up $sized_drivers, new gates sized again $retuned,\
+  worst patch endpoint before them [format %.3f $slack_extracted] ns"
+file delete -force $out/extracted
+
+# Diodes for the patch's own antenna violations, a round at a time.
 set diodes {}
 for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
   if {![check_antennas -report_file $out/antennas_$round.rpt]} break
