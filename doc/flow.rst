@@ -291,11 +291,27 @@ clock pins to 150 ps at the typical corner.
 
 ``make signoff`` runs ``scripts/signoff.sh``. It builds the block from its
 sources to the GDS and the hand-off views, runs each check of section 7
-with its selftest, and then ``signoff run signoff/sarez_scc.toml`` in full,
-in both modes and at every corner. A step that fails while its name is a
-key of ``signoff/pending`` counts as open. ``RECORD=1`` writes the run's
-figures to ``runs/signoff.csv``. Run 19 took 3 hours and 3 minutes on
-eight threads for both revisions.
+with its selftest, and ``signoff run signoff/sarez_scc.toml`` in full, in
+both modes and at every corner, and then does the same for the ECO revision
+and the metal-only ECO revision (sections 10 and 11). A step that fails
+while its name is a key of ``signoff/pending`` counts as open.
+``RECORD=1`` writes the run's figures to ``runs/signoff.csv``.
+
+Once the base is built, the three revisions' work overlaps: the base's
+checks and its sign-off command run in the background while the ECO
+revision builds, and each ECO revision's checks run in the background while
+the next one builds. The two ECO builds run one after the other in the
+foreground, since both start from the same patched RTL and synthesis, and
+each sign-off command starts only when the one before it has ended, so
+that one at a time writes ``runs/signoff.csv``. Every check writes into its
+own revision's folders (the GDS check's selftest logs too, by
+``GDS_CHECK_LOG_DIR``). ``THREADS`` sets the builds' threads and
+``SIGNOFF_JOBS`` (default ``THREADS``) the sign-off command's ``-j``. The
+summary lists the steps in a fixed order, whatever order they ended in.
+Run 19 took 3 hours and 3 minutes on eight threads for two revisions, one
+after the other; run 22's release run, with three revisions one after the
+other, had built the base and passed its checks and sign-off command after
+2 hours and 18 minutes.
 
 9. Hand-off views
 =================

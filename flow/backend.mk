@@ -168,16 +168,18 @@ layout-check: final
 # No TopMetal2 shape in the GDS, and on Metal2 to Metal5 no-fill markers and every 800 um window at 25%; each
 # selftest spoils one of them and must fail.
 GDS_CHECK_FILE ?= $(FINAL_GDS)
+# The selftest's logs go to the revision's own folder, since make signoff checks the revisions side by side.
+GDS_CHECK_LOG_DIR ?= $(BUILD)
 gds-check: final
 	klayout -zz -r scripts/check_gds_layers.py -rd gds=$(GDS_CHECK_FILE)
 
 gds-check-selftest: final
 	@for damage in topmetal2 nofill sparse; do \
-	  if klayout -zz -r scripts/check_gds_layers.py -rd gds=$(GDS_CHECK_FILE) -rd selftest=$$damage > $(BUILD)/gds_check_$$damage.log 2>&1; then \
+	  if klayout -zz -r scripts/check_gds_layers.py -rd gds=$(GDS_CHECK_FILE) -rd selftest=$$damage > $(GDS_CHECK_LOG_DIR)/gds_check_$$damage.log 2>&1; then \
 	    echo "GDS check passed with damage $$damage"; exit 1; \
-	  elif grep -q '^FAIL:' $(BUILD)/gds_check_$$damage.log; then \
-	    echo "GDS check fails on $$damage: good ($$(grep -m1 '^FAIL:' $(BUILD)/gds_check_$$damage.log))"; \
-	  else tail -n 5 $(BUILD)/gds_check_$$damage.log; echo "GDS check could not run"; exit 1; fi; \
+	  elif grep -q '^FAIL:' $(GDS_CHECK_LOG_DIR)/gds_check_$$damage.log; then \
+	    echo "GDS check fails on $$damage: good ($$(grep -m1 '^FAIL:' $(GDS_CHECK_LOG_DIR)/gds_check_$$damage.log))"; \
+	  else tail -n 5 $(GDS_CHECK_LOG_DIR)/gds_check_$$damage.log; echo "GDS check could not run"; exit 1; fi; \
 	done
 
 # ECO provision of the grading tiles on the final database (sum-stage slack, clock leaf room; their density is

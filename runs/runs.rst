@@ -35,6 +35,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 20     7e41d85     14        route      43,091       -0.226     -0.424     +0.044    0      0            2,224,320 (54.2%)
 21     7e41d85     14        final      43,253       0.000      0.000      +0.053    0      0            2,224,320 (54.3%)
 22     4aa6f07     14        final      43,067       0.000      0.000      +0.059    0      0            2,224,320 (54.1%)
+23     074bc62     14        eco        43,039       -0.013     -0.013     +0.059           0            2,224,320 (54.1%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -73,6 +74,10 @@ Run 22 is the release run of commit 4aa6f07, the first layout of the RTL
 with the reset mend, stopped after the base's sign-off and the placement
 ECO's build. Its row is the base's final stage, which a development build
 of the same commit repeated byte for byte. It is not a release.
+Run 23 is the placement ECO sized by trial (commit 074bc62) on run 22's
+development base; its row is the ECO's final stage. It also started the
+release run of commit f51ec37 and stopped it after 83 minutes, and ran
+``make signoff`` with overlapping revisions in a development clone.
 
 The records are:
 
@@ -129,3 +134,7 @@ The records are:
   of commit 4aa6f07 and what stopped it (an open spare tie net, the
   placement ECO's setup), and development builds of the fixes, the
   metal-only ECO's two mappings among them.
+* ``run23_eco_sizing.rst``: the stopped release run of commit f51ec37 and
+  its stage times against run 22's, the placement ECO's sizing by trial and
+  the variants that were not kept, and ``make signoff`` with overlapping
+  revisions.

@@ -86,8 +86,9 @@ the rounding change on those spares with metal and via layers alone. The
 placement ECO revision serves an approval of the change that comes before
 the base layers go to masks, and the metal-only revision one that comes
 after. No release run has passed yet, so release 1.2 does not exist, and
-every figure in the targets table below is still release 1.1's. Run 22
-(`runs/run22_release_1_2.rst`) gives the state of the work.
+every figure in the targets table below is still release 1.1's. Runs 22
+and 23 (`runs/run22_release_1_2.rst`, `runs/run23_eco_sizing.rst`) give
+the state of the work.
 
 * `make signoff RECORD=1` ran in a clean clone of commit 4aa6f07 on eight
   threads. The base built to 0.000 ns of setup and +0.059 ns of hold at
@@ -105,15 +106,23 @@ every figure in the targets table below is still release 1.1's. Run 22
 * The placement ECO now keeps 2 cells for antenna diodes instead of 10,
   so its 236-cell patch has room for 12 wire buffers, buffers the new
   cells' heaviest nets before the paths' long wires, and sizes a new
-  driver up once the buffers run out. On the development base it passes
-  `electrical` and misses setup by 0.137 ns (16 endpoints of the hue gain
-  sum stage).
+  driver up once the buffers run out. It sizes its new gates by trial,
+  each at every size of its family, on placement estimates and again on
+  the extracted wires (run 23, `runs/run23_eco_sizing.rst`). On the
+  development base it misses setup by 0.013 ns at one endpoint of the hue
+  gain sum stage, with 250 cells added, the limit, and its sign-off passes
+  every other item but `record`.
+* Run 23 started the release run of commit f51ec37 and stopped it after
+  83 minutes: the machine ran about 1.5 times slower than in run 22, and
+  the three revisions one after the other would not have ended within the
+  session. `make signoff` now overlaps the revisions' checks and sign-off
+  with the ECO builds.
 * The metal-only revision maps its cones with the spare plan's own script,
   and the binder takes an `a21oi` or `o21ai` with two inputs joined for a
   `nor2` or `nand2` short of free cells. On the development base it misses
-  setup by 0.721 ns (16 endpoints of the hue gain sum stage, whose channel
-  is kept clear of spares) and the slew limit on one SRAM data pin by
-  0.2 ps.
+  setup by 0.709 ns (14 endpoints of the hue gain sum stage, whose channel
+  is kept clear of spares; 0.591 ns with the fill taken out) and the slew
+  limit on one SRAM data pin by 0.2 ps (run 23).
 
 ## Targets
 
@@ -154,10 +163,11 @@ RTL and the base since and has not been through a release run.
 
 Each miss stands in `signoff/pending` under the name of its step in `make
 signoff`, with its figure and cause. Release 1.1 has none. The list holds
-three rows for the work towards release 1.2, from run 22: the base's
-`record` item, which a `RECORD=1` run rewrites (`signoff`), and the setup
-and slew misses of the placement ECO and of the metal-only revision
-(`signoff_eco`, `signoff_eco_metal`).
+four rows for the work towards release 1.2, from runs 22 and 23: the
+base's `record` item, which a `RECORD=1` run rewrites (`signoff`), the
+setup miss of the placement ECO (`signoff_eco`), and the setup and slew
+misses of the metal-only revision, with and without the fill
+(`signoff_eco_metal`, `eco_metal_timing_without_fill`).
 
 The following weaknesses are known and are not misses of a target.
 
@@ -279,10 +289,14 @@ with its selftest, and runs `signoff run signoff/sarez_scc_eco.toml`. Last,
 it builds the metal-only ECO revision on the base's spares (`make
 eco-metal`, its views and spare inventory), runs the same ECO checks on it
 with no cell added, moved, removed or resized, and runs `signoff run
-signoff/sarez_scc_eco_metal.toml`. Run 19, which had the first two
-configurations only, took 3 hours and 3 minutes on eight threads. `make signoff RECORD=1` also writes
-the figures to `runs/signoff.csv`. Each miss stands in `signoff/pending`
-with its figure.
+signoff/sarez_scc_eco_metal.toml`. Once the base is built, the base's
+checks and sign-off run beside the ECO builds, and each ECO revision's
+checks beside the next build, with one sign-off command at a time
+(`doc/flow.rst` section 8). `THREADS` sets the builds' threads and
+`SIGNOFF_JOBS` the sign-off command's jobs. Run 19, which had the first two
+configurations only, one after the other, took 3 hours and 3 minutes on
+eight threads. `make signoff RECORD=1` also writes the figures to
+`runs/signoff.csv`. Each miss stands in `signoff/pending` with its figure.
 
 ## ECO revision
 
