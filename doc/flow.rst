@@ -310,8 +310,8 @@ own revision's folders (the GDS check's selftest logs too, by
 summary lists the steps in a fixed order, whatever order they ended in.
 Run 19 took 3 hours and 3 minutes on eight threads for two revisions, one
 after the other; run 22's release run, with three revisions one after the
-other, had built the base and passed its checks and sign-off command after
-2 hours and 18 minutes.
+other, had built the base and run its checks and sign-off command after 2
+hours and 18 minutes.
 
 9. Hand-off views
 =================

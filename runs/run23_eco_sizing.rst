@@ -5,9 +5,10 @@ Run 23: placement ECO sized by trial, and the sign-off run's overlap
 Run 23 started the release run of release 1.2 and stopped it, because the
 machine ran about 1.5 times slower than in run 22 and the whole run would
 not have ended within the session. Its other work was done in development
-builds on run 22's base database (the development build of commit 9d2eb84,
-byte-identical to the release run's base apart from the open net that
-``route_eco`` now routes again): the placement ECO's sizing (section 2) and
+builds on run 22's development base (the build of commit 9d2eb84, whose
+``route_eco`` stage routes again the spare tie net that the release run
+left open, and whose sign-off passed every item but ``record``): the
+placement ECO's sizing (section 2) and
 a ``make signoff`` whose revisions overlap (section 3). It did not produce
 a release.
 
@@ -31,8 +32,8 @@ clock_balance   786               1,143
 ==============  ================  ================
 
 Only one other job of up to eight threads ran beside it, and ``top`` showed
-a third of the cores idle. Run 22's release run had built the base and
-passed its checks and sign-off after 2 hours 18 minutes. Run 22's step
+a third of the cores idle. Run 22's release run had built the base and run
+its checks and sign-off command after 2 hours 18 minutes. Run 22's step
 times give about 5 hours 20 minutes for the three revisions one after the
 other, and 1.5 times that here, so the run was stopped after
 ``clock_balance``, at 83 minutes. Its databases were not judged.
