@@ -4,7 +4,7 @@ Run 23: placement ECO sized by trial, and the sign-off run's overlap
 
 Run 23 started the release run of release 1.2 and stopped it, because the
 machine ran about 1.5 times slower than in run 22 and the whole run would
-not have ended within the session. Its other work was done in development
+not have ended in the time available. Its other work was done in development
 builds on run 22's development base (the build of commit 9d2eb84, whose
 ``route_eco`` stage routes again the spare tie net that the release run
 left open, and whose sign-off passed every item but ``record``): the

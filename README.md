@@ -114,8 +114,8 @@ the state of the work.
   every other item but `record`.
 * Run 23 started the release run of commit f51ec37 and stopped it after
   83 minutes: the machine ran about 1.5 times slower than in run 22, and
-  the three revisions one after the other would not have ended within the
-  session. `make signoff` now overlaps the revisions' checks and sign-off
+  the three revisions one after the other would not have ended in the time
+  available. `make signoff` now overlaps the revisions' checks and sign-off
   with the ECO builds.
 * The metal-only revision maps its cones with the spare plan's own script,
   and the binder takes an `a21oi` or `o21ai` with two inputs joined for a
