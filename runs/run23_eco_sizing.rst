@@ -65,6 +65,8 @@ A: by trial, one pass on extracted wires     -0.013      -0.013      2       250
 B: as A, passes repeated to +0.02 ns         -0.165      -0.944      6       254
 C: as B, antenna gates sized, not diodes     -0.172      -0.985      1       249
 D: antenna sizing inside each pass           -0.304      -3.331      1       249
+E: as A, no diode reserve, antenna gates     -0.023      -0.036      1       250
+sized up before any diode
 ===========================================  ==========  ==========  ======  ==========
 
 In A the placement estimates read +0.956 ns after sizing and the global
@@ -78,7 +80,10 @@ the sizing had taken down from ``a21oi_2``; their six diodes took the patch
 past the 250-cell limit and the select nets' reroute left -0.165 ns. C and D
 sized those gates up instead of placing diodes, which kept the cells under
 the limit but loaded the select nets: D's passes ended at -0.164 ns on the
-extracted wires and -0.304 ns routed. Only A is kept. It was built a second
+extracted wires and -0.304 ns routed. E gave the two reserved cells to
+wire buffers (13 were placed) and sized five ``a21oi_1`` over the antenna
+ratio up to ``a21oi_2``, leaving one diode on a base gate, and ended at
+-0.023 ns. Only A is kept. It was built a second
 time from the committed script and repeated -0.013 ns, TNS -0.013 ns,
 two diodes and 250 cells exactly. ``make eco-check`` passed on it (250
 cells added, 278 removed, none resized or moved, clock cells as in the
