@@ -67,6 +67,8 @@ C: as B, antenna gates sized, not diodes     -0.172      -0.985      1       249
 D: antenna sizing inside each pass           -0.304      -3.331      1       249
 E: as A, no diode reserve, antenna gates     -0.023      -0.036      1       250
 sized up before any diode
+F: as A, sizes also tried on global-route    -0.191      -1.563      3       251
+estimates before the first detailed route
 ===========================================  ==========  ==========  ======  ==========
 
 In A the placement estimates read +0.956 ns after sizing and the global
@@ -83,7 +85,10 @@ the limit but loaded the select nets: D's passes ended at -0.164 ns on the
 extracted wires and -0.304 ns routed. E gave the two reserved cells to
 wire buffers (13 were placed) and sized five ``a21oi_1`` over the antenna
 ratio up to ``a21oi_2``, leaving one diode on a base gate, and ended at
--0.023 ns. Only A is kept. It was built a second
+-0.023 ns. F read +0.698 ns inside its sizing on global-route estimates
+and -0.343 ns once the changed gates were legalized and routed globally
+again; its extracted pass ended at -0.018 ns, three diodes took it past
+the limit, and it ended at -0.191 ns. Only A is kept. It was built a second
 time from the committed script and repeated -0.013 ns, TNS -0.013 ns,
 two diodes and 250 cells exactly. ``make eco-check`` passed on it (250
 cells added, 278 removed, none resized or moved, clock cells as in the
