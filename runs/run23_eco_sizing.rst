@@ -130,21 +130,20 @@ the summary listed the 53 steps in the script's order: 48 passed and 5
 failed, as given in the following table. None of the failures comes from
 the overlap; each is a miss of the revision itself.
 
-==============================  =================================================
-Step                            Result
-==============================  =================================================
-``signoff``                     29 passed; ``record`` failed (excepted endpoints
-                                274 against release 1.1's 278), 1,311 s
-``eco_timing_without_fill``     setup -0.045 ns without the fill (variant C)
-``signoff_eco``                 29 passed; ``slack`` and ``record`` failed
-                                (variant C), 1,404 s
-``eco_metal_timing_without_     setup -0.591 ns without the fill
-fill``
-``signoff_eco_metal``           28 passed; ``slack`` (-0.709 ns, 14 of 7,770
-                                endpoints, 3.772 ns in all), ``electrical`` (one
-                                SRAM data pin 0.2 ps over its slew limit) and
-                                ``record`` failed, 1,390 s
-==============================  =================================================
+==================================  =================================================
+Step                                Result
+==================================  =================================================
+``signoff``                         29 passed; ``record`` failed (excepted endpoints
+                                    274 against release 1.1's 278), 1,311 s
+``eco_timing_without_fill``         setup -0.045 ns without the fill (variant C)
+``signoff_eco``                     29 passed; ``slack`` and ``record`` failed
+                                    (variant C), 1,404 s
+``eco_metal_timing_without_fill``   setup -0.591 ns without the fill
+``signoff_eco_metal``               28 passed; ``slack`` (-0.709 ns, 14 of 7,770
+                                    endpoints, 3.772 ns in all), ``electrical`` (one
+                                    SRAM data pin 0.2 ps over its slew limit) and
+                                    ``record`` failed, 1,390 s
+==================================  =================================================
 
 The ECO revision in this run was variant C, built before variant A was
 chosen. Variant A, timed without the fill by ``scripts/check_fill_bounds.tcl``
