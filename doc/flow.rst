@@ -406,11 +406,26 @@ cell drives with more than 0.15 pF of wire gets one first, whatever its
 path's slack, because the kit's slew and load limits bind regardless (run
 21: a new cell drove 0.323 pF round an SRAM, over the kit's 300 fF limit,
 on a path with slack to spare). Once the buffers run out, the new driver
-of a remaining long wire is sized up to its largest size. After the first
-detailed route the stage tries the sizes once more on the extracted wires,
+of a remaining long wire is sized up to its largest size.
+
+A new gate that has no larger size can still be left driving the long part
+of a wire, since its first place is the mean of its drivers and loads. In
+run 23's kept build an ``xnor2_1`` stood 220 um from the two buffers that it
+drives and took 0.53 ns. After the wire buffers, each such gate on a path
+below +0.3 ns with more than 30 fF on its output is therefore tried at the
+mean place of its loads, with its nets routed globally again, and keeps the
+place with the better score (run 24: global-route estimate -0.280 ns to
++0.006 ns for that ``xnor2_1``).
+
+Antenna violations then get the diodes of section 6, named
+``eco_antenna_N``, once after the first detailed route and again at the
+end. Where the violations outnumber the cells left under the limit, each
+violated new gate that has a larger size takes it instead, since a larger
+gate area lowers the ratio, and the round is routed again. Between the two
+antenna passes the stage tries the sizes once more on the extracted wires,
+now with a target of +0.1 ns so that fewer nets are routed again, and
 legalizes the changed gates with the base locked and routes their nets
-again. Antenna violations then get the diodes of
-section 6, named ``eco_antenna_N``. Only violations that the base database
+again. Only violations that the base database
 lacks are repaired, because the base's
 own violations belong to its flow and their diodes would count against the
 ECO's cells. Note that

@@ -670,6 +670,106 @@ estimate_parasitics -global_routing
 say "wire buffers on global-route estimates: $placed, worst patch endpoint [format %.3f $slack_estimated] ->\
   [format %.3f [worst_endpoint_slack]] ns"
 
+# New and resized cells are legalized with the base locked, and every net whose pins changed or moved loses its
+# wires, inside an incremental global route that the caller opened with the terminals in $before.
+proc legalize_and_release {before} {
+  global block base_status touched
+  dict for {name state} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name state} $base_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+  global_connect
+  dict for {name terms} [net_terminals] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched $name
+  }
+}
+
+# ---- places of gates that have no larger size ----------------------------------------------------------------
+# The mean place puts a gate between its drivers and its loads, so a gate that cannot be sized up can be left
+# driving the long part of a wire: in run 23's kept ECO an xnor2_1 stood 220 um from the two buffers that it
+# drives and took 0.53 ns on 46 fF, on the hue gain select path that missed by 0.013 ns. Such a gate on a path
+# below the target, with more than 30 fF of wire on its output, is tried at the mean place of its loads, its
+# nets routed globally again, and keeps the place that gives the patch's endpoints the better score.
+proc output_loads_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach it [$inst getITerms] {
+    if {![$it isOutputSignal] || [$it getNet] eq "NULL"} continue
+    foreach other [[$it getNet] getITerms] {
+      if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc move_and_route {inst place} {
+  global_route -start_incremental
+  $inst setLocation {*}$place
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+proc place_unsizable_drivers {} {
+  global block new_names
+  set candidates {}
+  foreach path [endpoint_paths] {
+    if {[sta::time_sta_ui [$path slack]] >= $::setup_target} break
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst getName] ni $new_names || $inst in $candidates} continue
+      if {[string match eco_wire_buffer_* [$inst getName]] || [next_size $inst] ne ""} continue
+      if {[[$inst getMaster] findMTerm CLK] ne "NULL"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [wire_load $net] > 0.03} { lappend candidates $inst }
+    }
+  }
+  set score [patch_score]
+  set electrical [electrical_violations]
+  set moves 0
+  foreach inst $candidates {
+    set centre [output_loads_centre $inst]
+    if {![llength $centre]} continue
+    set from [$inst getLocation]
+    move_and_route $inst $centre
+    set trial [patch_score]
+    say "[$inst getName] ([[$inst getMaster] getName]) to the mean place of its loads: worst patch endpoint\
+      [format %.3f [lindex $score 0]] -> [format %.3f [lindex $trial 0]] ns"
+    if {[score_better $trial $score] && [electrical_violations] <= $electrical} {
+      set score $trial
+      incr moves
+    } else {
+      move_and_route $inst $from
+    }
+  }
+  return [list [llength $candidates] $moves]
+}
+
+set terminals_before_moves [net_terminals]
+lassign [place_unsizable_drivers] tried moved_drivers
+if {$moved_drivers} {
+  global_route -start_incremental
+  legalize_and_release $terminals_before_moves
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+say "gates without a larger size tried at their loads: $tried, moved $moved_drivers, worst patch endpoint\
+  [format %.3f [worst_endpoint_slack]] ns on global-route estimates"
+
 set route_args [list -output_drc $out/drc.rpt -droute_end_iter $DRT_END_ITERATION -or_seed $DRT_SEED -verbose 1]
 detailed_route {*}$route_args
 
@@ -697,41 +797,64 @@ proc own_antenna_report {report own} {
   return $count
 }
 
-# New and resized cells are legalized with the base locked, and every net whose pins changed or moved loses its
-# wires, inside an incremental global route that the caller opened with the terminals in $before.
-proc legalize_and_release {before} {
-  global block base_status touched
-  dict for {name state} $base_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  dict for {name state} $base_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [lindex $state 1] eq "PLACED"} { $inst setPlacementStatus PLACED }
-  }
-  global_connect
-  dict for {name terms} [net_terminals] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend touched $name
+# Diodes for the patch's own antenna violations, a round at a time. Where the violations outnumber the cells
+# left under the limit, each violated new gate that has a larger size takes it first, since its larger gate
+# area lowers the ratio: run 24's build with the moved xnor2 met setup but needed 5 diodes against 2 left.
+# This runs once after the first detailed route, so that the sizing on extracted wires sees the sized gates,
+# and again after that sizing's own route.
+proc repair_own_antennas {pass} {
+  global out added diodes touched new_names block route_args
+  for {set round 1} {$round <= $::ANTENNA_ROUNDS} {incr round} {
+    set report $out/antennas_${pass}_$round.rpt
+    set own $out/antennas_own_${pass}_$round.rpt
+    if {![check_antennas -report_file $report]} break
+    if {![own_antenna_report $report $own]} break
+    set violations [antenna_violations $own]
+    set left [expr {$::env(ECO_CELL_LIMIT) - [llength $added]}]
+    if {[dict size $violations] > $left} {
+      set before [net_terminals]
+      set upsized {}
+      dict for {pin net} $violations {
+        set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {[$gate getName] ni $new_names || $gate in $upsized || [set size [next_size $gate]] eq ""} continue
+        $gate swapMaster $size
+        lappend upsized $gate
+      }
+      if {[llength $upsized]} {
+        global_route -start_incremental
+        legalize_and_release $before
+        global_route -end_incremental -allow_congestion
+        say "antenna round $round ($pass): [dict size $violations] violations, [llength $upsized] gates sized up\
+          instead of diodes"
+        detailed_route {*}$route_args
+        continue
+      }
+    }
+    set fresh [place_antenna_diodes $own eco_antenna]
+    lappend added {*}$fresh
+    lappend diodes {*}$fresh
+    foreach diode $fresh { lappend touched [[[$diode findITerm A] getNet] getName] }
+    say "antenna round $round ($pass): [llength $fresh] diodes"
+    detailed_route {*}$route_args
   }
 }
 
+set diodes {}
+repair_own_antennas first_route
+
 # ---- sizing on extracted wires ---------------------------------------------------------------------------------
 # The sizes are tried again on the extracted wires, whose detours the placement estimates miss, and the changed
-# gates are legalized and their nets routed again, once. On run 22's development base this pass took the
-# extracted -0.369 ns to +0.020 ns and the routed result was -0.013 ns. Repeating the pass on fresh
-# extractions did not converge there: each reroute moved the worst endpoint by up to 0.2 ns, and the antenna
-# violations that the passes' sizing left on the hue gain select nets took 6 diodes, past the cell limit
-# (runs/run23_eco_sizing.rst).
+# gates are legalized and their nets routed again, once. Repeating the pass on fresh extractions did not
+# converge: each reroute moved the worst endpoint by up to 0.2 ns (runs/run23_eco_sizing.rst). The target
+# is lowered to 0.1 ns here, so that fewer gates change and fewer nets are routed again: with 0.3 ns the pass
+# reached +0.306 ns on the extraction and the routed result was -0.008 ns (runs/run24_release_1_2.rst).
 file mkdir $out/extracted
 refill_around $base_fill [changed_route_boxes $block $base_block $base_wire_states]
 write_extracted {slow fast} $out/extracted
 read_extracted {slow fast} $out/extracted
 remove_metal_fill
 set slack_extracted [worst_endpoint_slack]
+set setup_target 0.1
 set placed [buffer_long_wires]
 global_route -start_incremental
 set before [net_terminals]
@@ -743,18 +866,8 @@ say "wire buffers on extracted wires: $placed, drivers sized up $sized_drivers, 
   worst patch endpoint before them [format %.3f $slack_extracted] ns"
 file delete -force $out/extracted
 
-# Diodes for the patch's own antenna violations, a round at a time.
-set diodes {}
-for {set round 1} {$round <= $ANTENNA_ROUNDS} {incr round} {
-  if {![check_antennas -report_file $out/antennas_$round.rpt]} break
-  if {![own_antenna_report $out/antennas_$round.rpt $out/antennas_own_$round.rpt]} break
-  set fresh [place_antenna_diodes $out/antennas_own_$round.rpt eco_antenna]
-  lappend added {*}$fresh
-  lappend diodes {*}$fresh
-  foreach diode $fresh { lappend touched [[[$diode findITerm A] getNet] getName] }
-  say "antenna round $round: [llength $fresh] diodes"
-  detailed_route {*}$route_args
-}
+repair_own_antennas after_timing
+
 set antennas [check_antennas -report_file $out/antennas.rpt]
 set own_antennas [own_antenna_report $out/antennas.rpt $out/antennas_own.rpt]
 set markers [detailed_route_num_drvs]
