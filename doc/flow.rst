@@ -308,10 +308,9 @@ own revision's folders (the GDS check's selftest logs too, by
 ``GDS_CHECK_LOG_DIR``). ``THREADS`` sets the builds' threads and
 ``SIGNOFF_JOBS`` (default ``THREADS``) the sign-off command's ``-j``. The
 summary lists the steps in a fixed order, whatever order they ended in.
-Run 19 took 3 hours and 3 minutes on eight threads for two revisions, one
-after the other; run 22's release run, with three revisions one after the
-other, had built the base and run its checks and sign-off command after 2
-hours and 18 minutes.
+Run 24, the release run of release 1.2, took 3 hours and 13 minutes on
+eight threads for all three revisions from an empty build folder, of which
+the base's build took 86 minutes.
 
 9. Hand-off views
 =================

@@ -36,6 +36,7 @@ Run    Commit      P         Stage      Cells        WNS (ns)   TNS (ns)   Hold 
 21     7e41d85     14        final      43,253       0.000      0.000      +0.053    0      0            2,224,320 (54.3%)
 22     4aa6f07     14        final      43,067       0.000      0.000      +0.059    0      0            2,224,320 (54.1%)
 23     074bc62     14        eco        43,039       -0.013     -0.013     +0.059           0            2,224,320 (54.1%)
+24     ec8c27a     14        final      43,067       0.000      0.000      +0.059    0      0            2,224,320 (54.1%)
 =====  ==========  ========  =========  ===========  =========  =========  ========  =====  ===========  =========================
 
 Hold at placement is before any hold repair, with ideal clocks. Figures
@@ -78,6 +79,11 @@ Run 23 is the placement ECO sized by trial (commit 074bc62) on run 22's
 development base; its row is the ECO's final stage. It also started the
 release run of commit f51ec37 and stopped it after 83 minutes, and ran
 ``make signoff`` with overlapping revisions in a development clone.
+Run 24 is release 1.2. Its row is the base's final stage from a clean
+clone of ec8c27a with an empty build folder, which equals run 22's
+development base byte for byte. The same command ran again at 7b50047,
+which changes only the placement ECO's stage, in the same build folder;
+the ECO's final stage read +0.014 ns there.
 
 The records are:
 
@@ -138,3 +144,6 @@ The records are:
   its stage times against run 22's, the placement ECO's sizing by trial and
   the variants that were not kept, and ``make signoff`` with overlapping
   revisions.
+* ``run24_release_1_2.rst``: release 1.2's run in two passes, the cause
+  of the placement ECO's last 0.013 ns and the variants of its fix, and
+  the metal-only revision's misses.
