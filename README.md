@@ -102,7 +102,7 @@ metal-only revision's figures equal the first pass's.
 | Throughput | 1.0 pixel per clock | 1.0 | 1.0 | 1.0 |
 | Latency, fixed | at most 24 cycles | 23, no spread | 23, no spread | 23, no spread |
 | Clock insertion delay | at most 3.0 ns | 2.394 ns slow, 1.539 typical, 1.055 fast | 2.393 ns slow, 1.538 typical, 1.055 fast | 2.396 ns slow, 1.540 typical, 1.056 fast |
-| Clock skew | at most 0.6 ns | 0.453 ns slow, 0.316 typical, 0.229 fast | 0.452 ns slow, 0.316 typical, 0.229 fast | 0.451 ns slow, 0.315 typical, 0.228 fast |
+| Clock skew | at most 0.6 ns | 0.453 ns slow, 0.316 typical, 0.229 fast (clock check, 3,335 sinks) | 0.452 ns slow, 0.316 typical, 0.229 fast | 0.451 ns slow, 0.315 typical, 0.228 fast |
 | Clock slew, typical corner | at most 150 ps | 117 ps | 117 ps | 117 ps |
 | Fanout | at most 8 | 8 at worst (sign-off electrical check) | 8 at worst | 8 at worst |
 | Slew and load limits | the kit's | pass | pass | slew 0.2 ps over at one SRAM data pin, not met |
@@ -142,7 +142,6 @@ The following weaknesses are known and are not misses of a target.
   the tag counter and the SRAM enables: a variant without the early reset
   also passed its 339 cases. Neither both resets together nor a register
   caught between two values is exercised.
-
 * The figures of `doc/integration.rst` (views, insertion delays, pins,
   chains) are release 1.1's, from run 19. Release 1.2's views were built and
   compared with the ECO revisions' by `make signoff`, but not read into
@@ -150,9 +149,14 @@ The following weaknesses are known and are not misses of a target.
 * The fill is extracted as grounded metal, the upper bound of what floating
   fill adds, and timed without fill as the lower bound. No extractor here
   takes it as floating.
-* Metal2 and Metal3 reach 29.3% and 33.1%, under the kit's global 35%, so
-  the chip's average on those layers must come from its own area. Metal1
-  is left to the chip's fill.
+* Metal2 and Metal3 reach 29.2% and 33.1% in release 1.2's base, under the
+  kit's global 35%, so the chip's average on those layers must come from
+  its own area. Metal1 is left to the chip's fill.
+* The sign-off command's own skew figure (`clock_skew_ns`, which none of
+  its checks holds to a limit) is 0.648 ns in each revision of release 1.2,
+  against 0.412 ns in run 19. The clock check, over the
+  pixel clock's register and SRAM clock pins, reads 0.453 ns. What raises
+  the command's figure was not traced.
 * The base meets the slew limit at `u_grade_rotation.u_bank0.u_sram/A_DIN[7]`
   by 0.1 ps (0.5951 ns against 0.5952 ns at the slow corner), so any
   reroute near that net can break it, as the metal-only revision's did.
